@@ -261,7 +261,9 @@ From the position rule of section 5, a frame fits when it arrives between
 ``TAPS/2 + 1`` and ``128 - TAPS/2 - P + 1`` input sample periods before
 the presentation time of its first sample (PRES_OFFSET = TAPS/2). This is
 the talker's presentation-offset rule. At 96 kHz with TAPS = 64 and
-P = 12 it is 0.34 ms to 0.55 ms, so a class A offset of 2 ms does not fit.
+P = 12 it is 33 to 85 periods (0.34 ms to 0.89 ms), so a class A offset of
+2 ms does not fit. The window is empty unless TAPS is at most 128 - P, so
+software lowers TAPS from its reset value before it enables a stream.
 
 4.6 Stream states
 -----------------
@@ -562,6 +564,10 @@ the word of 48 kHz at NCO_SHIFT = 8 and a 108 MHz ``clk``.
    Two NCO updates after one tick               Pulses in ascending stream order
    ``tdm_frame`` within ``32 x G`` cycles       Ignored and counted
    APB access and ``rst_n`` or ``presetn``      Section 3.4
+   Commit and accepted tick for one stream in   The tick is applied first, then the
+   one cycle                                    commit
+   Header of a frame within 16 cycles of the    The header checks see the earlier
+   previous frame's commit                      frame's commit
    ============================================ =====================================
 
 12. Scan

@@ -1,0 +1,126 @@
+.. ===================================================================
+.. design_review.rst
+.. Design review findings of Gwyniad-AVTP and their cover
+.. ===================================================================
+
+============================
+Gwyniad-AVTP design review
+============================
+
+1. Result
+=========
+
+The design plan of Gwyniad-AVTP was reviewed against the requirements
+before design work, by working concrete cases through it and recomputing
+its budgets. Findings DR-1 to DR-17 come from that review. A second
+review of the plan raised four more cases (SR-1 to SR-4), whose fixes are
+the places where the interface specification departs from the first
+plan. Every finding is listed below with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it.
+
+``L`` is the number of MAC lanes and ``G = 128/L``. A bench run is named
+by its test (``test=window``). ``make bench-lanes4`` builds the RTL with
+``LANES`` = 4 and runs the testbench on it, and ``make synth-lanes`` runs
+synthesis at both values of ``LANES``.
+
+.. table:: Review findings
+
+   ===== ======================================== ======== ========================================= ========================== ============
+   ID    Failing case                             Severity Fix, or reason for none                   Covered by                 State
+   ===== ======================================== ======== ========================================= ========================== ============
+   DR-1  TAPS 64, 96 kHz, 12 samples a frame,     Serious  The room check covers the frame's last    ``test=window``            Bench test
+         read position 1,000. A frame from                 sample, ``w + P - 1 <= n + 128 - TAPS``,
+         sample 1,064 passed a check of its                decided at the header (interface
+         first sample, and samples 1,065 to                specification, section 4.5).
+         1,075 overwrote taps 63 to 53.
+   DR-2  A class A 2 ms offset at 96 kHz puts a   Serious  An early frame is dropped and counted at  ``test=window``            Bench test
+         frame about 168 samples ahead of the              its header and the port never stalls.
+         read position. Holding ``s_axis_tready``          The talker's offset rule for each rate
+         for it held the shared port, so a                 is in the integration notes, section 3.
+         second stream came late on every packet.
+   DR-3  Channels released in turn. At 8 lanes    Serious  Channel ``c`` has a fixed release slot    ``test=workload``,         Bench tests
+         the 32nd channel left 523 cycles after            ``c x G`` after the tick, idle when       ``test=enable``
+         the tick, and enabling channels 0 to 6            disabled, and a latency of ``G + 12``
+         moved channel 7 by 112 cycles.                    from its slot.
+   DR-4  At 4 lanes coefficient banks 2 and 3     Serious  Lane ``j`` sits over bank ``j`` and takes ``make bench-lanes4``,     Project
+         fed no lane, so half of the taps were             taps ``8g + 2j`` and ``8g + 2j + 1`` in   ``make synth-lanes``       scripts
+         never summed.                                     two cycles (design plan, section 3.5).
+   DR-5  48 kHz, TAPS 32, a stream stopped after  Serious  A tap at or beyond the write index takes  ``test=stop``              Bench test
+         sample 9,999. From read position                  a zero sample and sets UNDERRUN. See
+         10,031 every tap read a stale sample,             also SR-3.
+         and the last lap looped as a 375 Hz
+         buzz.
+   DR-6  48 kHz, 6 samples a frame. A frame not   Serious  The next committed frame finds the gap by ``test=sequence``          Bench test
+         committed made every later frame land             its sequence number and writes zeros to
+         6 slots (125 us) early until the loop             the missing indices before its own
+         slipped it, about 1.25 s at 100 ppm.              samples. See also SR-2.
+   DR-7  ``rst_n`` alone after an odd number of   Serious  ``rst_n`` never resets the core side's    ``test=reset_core``        Bench test
+         APB accesses cleared the core side's              request synchronizer and acknowledge. At
+         synchronizer and acknowledge. The last            release the acknowledge is loaded from
+         access was replayed, and an access just           the synchronized request, and accesses
+         after release was lost.                           are refused until then.
+   DR-8  A coefficient written just after         Serious  A coefficient access is refused while     ``test=coef``              Bench test
+         CONV_EN was cleared reached port 0 in             CONV_EN or BUSY is 1, and BUSY is
+         the last cycles of a channel's reads,             readable.
+         so lanes took an undefined coefficient.
+   DR-9  With truncation only bits 46:23 of the   Serious  The output format stage takes the whole   ECO 1 run, cells added     Not run yet
+         51-bit sum were used, so synthesis                sum and flags overflow per channel, so    and moved from the
+         removed the rest. Restoring them for              the upper bits stay live. ECO 1 then      frozen comparison, at
+         ECO 1 came to about 240 cells plus                adds about 110 cells (estimate).          most 300
+         moved cells, at or over 300.
+   DR-10 The latency table left out the           Minor    The tick register is counted and stages   ``test=workload``,         Bench test
+         ``tdm_frame`` register, and a 1.5 mm              follow a delay rule (0.5 ns/mm, a stage   ``latency_excess_cycles``
+         distance rule added crossbar and                  past about 6 ns), giving ``G + 12``.
+         address stages, leaving no margin.
+   DR-11 TAPS 64. A sample 40 ahead was written   Minor    Port 1 chip select stays high for the     ``test=window``            Bench test
+         into the slot of tap 88 while group 11            tap groups at and beyond ``TAPS/8``.
+         read that word.
+   DR-12 The coefficient row, 4 x 683.1 + 3 x 60  Minor    The row's region spans 990 to 3,910 um    Floorplan check script     Project
+         = 2,912.4 um, was wider than its                  (2,920 um).                                                          script
+         2,900 um region.
+   DR-13 The phase-31 half word for lane 7        Minor    Its one-cycle register is placed halfway  Placement of the           Not run yet
+         crossed about 2.2 mm in one cycle.                along the path, adding no latency.        converter's held-word
+                                                                                                     register
+   DR-14 ECO 2 could not ship without ECO 1.      Minor    Each ECO applies to the routed base       ECO flow, both             Not run yet
+                                                           database alone.                           revisions
+   DR-15 The ``pclk`` domain has about 95 flops   Minor    Chains 0 to 14 are balanced within 10%,   Scan chain check           Project
+         against about 700 per ``clk`` chain,              and chain 15 is as long as its domain.                               script
+         so chain 15 could not be balanced.
+   DR-16 The SRAM read budget left out the 10%    Minor    About 3.0 ns is left for the wire to the  Sign-off timing of the     Not run yet
+         SRAM derate.                                      capture register, with nothing else in    SRAM read paths
+                                                           the path (estimate, typical-only model).
+   DR-17 About 3.1 ns of clock insertion delay    None     Not a fault. Port budgets are counted     Sign-off timing of the     Not run yet
+         at the east edge against the 3.98 ns              from the mean clock arrival, so a         ``nco_*`` ports
+         left for the ``nco_*`` ports.                     balanced insertion delay cancels. No
+                                                           change.
+   SR-1  A stream started, restarted, or had a    Serious  One position per stream, shared by its    ``test=enable``,           Bench tests
+         channel enabled late. Nothing set the             channels, and the stream states IDLE,     ``test=workload``
+         channel's read position, so it read               WAIT, ALIGN and RUN. The position is
+         from wherever it had been left, out of            aligned at a tick from the start frame's
+         step with the presentation time.                  presentation time, and a late channel
+                                                           takes it at once.
+   SR-2  A frame marked bad (``s_axis_tuser``)    Serious  A frame that is not committed changes no  ``test=sequence``          Bench test
+         or truncated still had its header                 sequence, index, fill or loop state.
+         trusted, so a corrupt sample count or             The next good frame fills any gap by its
+         sequence number moved the write index.            own sequence number.
+   SR-3  A stopped stream at 48 kHz. After 2^15   Serious  The stream drains to WAIT once its whole  ``test=stop``              Bench test
+         samples (0.68 s) the 16-bit comparison            tap window has passed the write index,
+         of read position and write index                  and in WAIT every tap is zero, whatever
+         wrapped, and the last ring lap played             the wrapped difference. The wrap is
+         again.                                            longer than a bench run, so the run
+                                                           checks the drain to WAIT.
+   SR-4  The NCO word was derived from the ratio  Serious  ``V`` is the media rate against ``clk``,  ``test=loop``              Bench test
+         to ``tdm_frame``, while the clock                 the clock generator's reference, and the
+         generator that the word steers may set            ratio follows as ``R = V x M``. The word
+         the output frame rate itself.                     never depends on the output rate.
+   ===== ======================================== ======== ========================================= ========================== ============
+
+2. State of the cover
+=====================
+
+A row marked bench test is covered by a run of the self-checking
+testbench, and a row marked project script by a script of the
+repository. A row marked not run yet waits for a stage of the flow that
+has not been reached (the first placement, sign-off timing or the ECO
+runs). This table claims no result. The results stand in the run
+records, and the measured figures in the table of targets and results.
