@@ -281,7 +281,7 @@ software lowers TAPS from its reset value before it enables a stream.
    ======= ===== ==============================================================
 
 EN rising enters WAIT. EN falling enters IDLE at once, and a frame of the
-stream in progress is not committed. In WAIT and IDLE the stream's word
+stream in progress is not committed (it counts as RX_UNKNOWN). In WAIT and IDLE the stream's word
 and integrator follow NCO_NOMINAL.
 
 A start frame is a frame with tv = 1 in WAIT, or a restart frame (4.4) with
@@ -316,7 +316,8 @@ is the value of ``ptp_time[31:0]`` in the cycle in which ``tdm_frame`` is 1.
 Each stream has one position ``S``, 48 bits: a 16-bit integer ``n``
 (bits 47:32) and a 32-bit fraction ``f``. All channels of a stream read
 with it, so a channel enabled late takes the stream's position at once.
-At an accepted tick, each stream in RUN advances by its active ratio:
+At an accepted tick, each stream in RUN advances by the ratio that becomes
+active at that tick (8.1):
 ``S = (S + 4 x R) mod 2^48`` (``R`` in 2.30 format). This update completes
 in one cycle.
 
@@ -327,9 +328,10 @@ A stream in ALIGN is set at an accepted tick from its start frame:
     ``S = (((w0 + PRES_OFFSET) mod 2^16) x 2^32 - ((D x K) >> 8)) mod 2^48``
 
 with ``K`` = 52,776,558 at 48 kHz and 105,553,116 at 96 kHz (samples per
-nanosecond x 2^40). The stream enters RUN, and from the next accepted tick
-it advances. The channels of the stream give zeros in the frame of the
-alignment.
+nanosecond x 2^40). The stream enters RUN when its position is set, within
+``32 x G`` cycles of the tick, and from the next accepted tick it advances.
+A frame whose header is decided before then is RX_UNALIGNED. The channels
+of the stream give zeros in the frame of the alignment.
 
 5.3 Frame snapshot
 ------------------
