@@ -9,6 +9,7 @@ module gw_apb_bridge_apb (
 
   // APB slave
   input  logic        psel,
+  input  logic        penable,
   input  logic        pwrite,
   input  logic [15:0] paddr,
   input  logic [31:0] pwdata,
@@ -92,10 +93,12 @@ module gw_apb_bridge_apb (
         end
 
         default: begin
-          prdata  <= '0;
-          pready  <= 1'b0;
-          pslverr <= 1'b0;
-          state   <= IDLE;
+          if (penable) begin
+            prdata  <= '0;
+            pready  <= 1'b0;
+            pslverr <= 1'b0;
+            state   <= IDLE;
+          end
         end
       endcase
     end

@@ -138,6 +138,8 @@ module gw_converter #(
   logic        window_grant;
   logic        grant_mem;
   logic        grant_cap;
+  logic        read_ack;
+  logic        write_ack;
   logic        grant_read_mem;
   logic        grant_read_cap;
   logic [1:0]  grant_bank_mem;
@@ -175,7 +177,7 @@ module gw_converter #(
       grant_read_cap <= 1'b0;
       grant_bank_mem <= '0;
       grant_bank_cap <= '0;
-      coef_ack       <= 1'b0;
+      read_ack       <= 1'b0;
       coef_rdata     <= '0;
     end else begin
       grant_mem      <= window_grant;
@@ -184,10 +186,18 @@ module gw_converter #(
       grant_read_cap <= grant_read_mem;
       grant_bank_mem <= window_bank;
       grant_bank_cap <= grant_bank_mem;
-      coef_ack       <= grant_cap;
+      read_ack       <= grant_cap && grant_read_cap;
       if (grant_cap)
         coef_rdata <= grant_read_cap ? coef_rdata0[grant_bank_cap] : '0;
     end
+
+  // A write is acknowledged from the edge at which the macro takes it,
+  // from a flop without reset, so a core reset that falls after that edge
+  // can't report a performed write as refused.
+  always_ff @(posedge clk)
+    write_ack <= window_grant && window_write;
+
+  assign coef_ack = read_ack || write_ack;
 
   // -------------------------------------------------------------------
   // Coefficient banks

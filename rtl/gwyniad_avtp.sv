@@ -55,11 +55,10 @@ module gwyniad_avtp #(
   // ---------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------
-  // The chains are stitched in the layout. The bridge launches a
-  // transfer on psel alone, so penable is not needed either.
+  // The chains are stitched in the layout.
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, scan_in, apb_penable};
+  assign unused_inputs = ^{scan_en, scan_in};
   assign scan_out    = '0;
 
   // ---------------------------------------------------------------
@@ -203,6 +202,7 @@ module gwyniad_avtp #(
     .pclk         (pclk),
     .apb_rst_n    (apb_rst_n),
     .psel         (apb_psel),
+    .penable      (apb_penable),
     .pwrite       (apb_pwrite),
     .paddr        (apb_paddr),
     .pwdata       (apb_pwdata),

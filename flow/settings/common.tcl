@@ -1,0 +1,48 @@
+# ===================================================================
+# common.tcl
+# Platform files and cell choices for every stage
+# ===================================================================
+
+# -------------------------------------------------------------------
+# Platform
+# -------------------------------------------------------------------
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set pdk_cells     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set pdk_srams     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_master   sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef      $pdk_srams/lef/$sram_master.lef
+
+# The SRAM view is a run-time copy without the 0.04 ns pin slew limit,
+# which no cell can meet; the SDC sets the limit on those pins instead.
+set slow_lib      $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_lib      $::env(DESIGN_BUILD)/kit/${sram_master}_TT_1p8V_25C.lib
+
+set site          unithd
+set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master    sky130_fd_sc_hd__conb_1
+set fill_masters  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                   sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# -------------------------------------------------------------------
+# Cells kept out of repair
+# -------------------------------------------------------------------
+
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*  sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*   sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__edfxbp_*   sky130_fd_sc_hd__sedfxtp_*
+    sky130_fd_sc_hd__sedfxbp_*
+}
+
+# -------------------------------------------------------------------
+# Constraints and layers
+# -------------------------------------------------------------------
+
+set flow_sdc      constraints/func.sdc
+set signal_layers met1-met4
+set clock_layers  met3-met4
+set supply_layer  met5

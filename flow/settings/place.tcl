@@ -1,0 +1,30 @@
+# ===================================================================
+# place.tcl
+# Global and detailed placement settings
+# ===================================================================
+
+# -------------------------------------------------------------------
+# Global placement
+# -------------------------------------------------------------------
+
+set place_density   0.50
+set place_seed      1
+
+# -------------------------------------------------------------------
+# Repair
+# -------------------------------------------------------------------
+
+# Ports under case analysis (scan_en, scan_mode) are repaired with the
+# case lifted, so their nets get buffer trees like any other.
+set case_ports      {scan_en scan_mode}
+set slew_margin     20
+set cap_margin      20
+
+# -------------------------------------------------------------------
+# Detailed placement and reports
+# -------------------------------------------------------------------
+
+# Setup is repaired at placement with some margin for the clock tree.
+set tie_padding     1
+set setup_margin    0.10
+set report_paths    50
