@@ -165,3 +165,5 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+include ci.mk

@@ -1,0 +1,45 @@
+# ===================================================================
+# ci.mk
+# Checks run on every landing
+# ===================================================================
+
+CONFIG      := signoff/gwyniad_avtp.toml
+CI_LOG      := $(B)/ci
+CI_CHECKS   := function lanes4 flow early floorplan floorplan-fault
+
+.PHONY: ci $(addprefix ci-,$(CI_CHECKS))
+
+# Each check writes PASS or FAIL to its own file, and the summary counts
+# them, so one failure does not hide the checks after it.
+ci:
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG)
+	@for check in $(CI_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory ci-$$check > $(CI_LOG)/$$check.log 2>&1; then \
+	        echo PASS > $(CI_LOG)/$$check.result; tail -5 $(CI_LOG)/$$check.log; \
+	    else \
+	        echo FAIL > $(CI_LOG)/$$check.result; tail -40 $(CI_LOG)/$$check.log; fi; \
+	    echo "$$check: $$(cat $(CI_LOG)/$$check.result)"; \
+	done
+	@passed=$$(grep -l PASS $(CI_LOG)/*.result | wc -l); \
+	 failed=$$(grep -l FAIL $(CI_LOG)/*.result | wc -l); \
+	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# RTL, bench and the bench's runs, with the pending rows
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# The bench on a build of the RTL with four lanes
+ci-lanes4:
+	python3 scripts/bench_lanes4.py $(B)/lanes4_bench
+
+# The layout at full size, as far as the flow goes
+ci-flow: place
+
+# Constraints and taps on the placed layout
+ci-early: place
+	signoff run $(CONFIG) --early $(B)/placed.def
+
+ci-floorplan: check-floorplan
+
+ci-floorplan-fault: test-check-floorplan
