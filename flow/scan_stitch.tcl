@@ -93,8 +93,30 @@ proc flop_output {inst} {
     error "scan_stitch: [$inst getName] drives nothing"
 }
 
-# The scan outputs are tied low in the RTL; each is taken off its tie
-# net and put on the last flop's output.
+# Cells left without a load once a scan output moves: the tie cell and
+# any buffer that synthesis put between it and the pin.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] \
+            { expr {[$iterm isOutputSignal] ? "" : $iterm} }] ""]
+        if {[llength $loads] > 0} { return }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        odb::dbNet_destroy $net
+        if {$driver eq ""} { return }
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        set net $input
+    }
+}
+
+# Each scan output is the last flop of its chain, gated by scan_mode, so
+# it reads 0 in functional mode as the interface requires.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_mode_net [port_net scan_mode]
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 set listing [open $reports/scan_chains.txt w]
@@ -107,19 +129,21 @@ dict for {chain flops} $chains {
         set previous [flop_output $inst]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    set tie [$out getNet]
+    set old [$out getNet]
     $out disconnect
-    $out connect $previous
-    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] <= 1} {
-        foreach iterm [$tie getITerms] {
-            set cell [$iterm getInst]
-            $iterm disconnect
-            if {[llength [lsearch -all -not [lmap each [$cell getITerms] { $each getNet }] NULL]] == 0} {
-                odb::dbInst_destroy $cell
-            }
-        }
-        odb::dbNet_destroy $tie
-    }
+    if {$old ne "NULL"} { remove_unloaded $old }
+
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $gated
+    $out connect $gated
+    set pin_box [lindex [$out getBPins] 0]
+    set box [$pin_box getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+
     set clock [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
     puts $listing [format "%2d %-4s %5d %s %s" $chain $clock [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
