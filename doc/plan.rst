@@ -21,8 +21,9 @@ What is seen at the ports and registers is defined in the interface
 specification. This document gives the implementation that meets it.
 
 The block is built flat, as one level named ``gwyniad_avtp``. About
-88,000 synthesized cells and twelve SRAMs (about 110,000 cells after scan,
-clock tree and repair) fit one sign-off run, so no partition is hardened.
+61,000 synthesized cells and twelve SRAMs (planned at 88,000 before the
+first synthesis, section 11) fit one sign-off run, so no partition is
+hardened.
 The MAC lanes get placement regions of their own instead.
 
 The main figures of the design are listed below.
@@ -37,12 +38,12 @@ The main figures of the design are listed below.
    Core clock             ``clk``, 108 MHz (9.259 ns) at ss_100C_1v60
    APB clock              ``pclk``, 50 MHz, asynchronous to ``clk``
    Scan shift             25 MHz on both clock ports
-   Cells                  about 88,000 synthesized (estimate)
+   Cells                  61,321 synthesized at ``LANES`` = 8 (section 11)
    Memories               12 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
    Streams and channels   8 and 32, at 48 or 96 kHz
    Filter                 128 taps x 32 phases, 16-bit coefficients
    MAC lanes              ``LANES`` = 8 (planned) or 4
-   Core outline           5,000 x 1,670 um (first estimate, section 7.1)
+   Core outline           4,716.8 x 1,572.2 um (section 7.1)
    Routing                signals on met1 to met4, supply straps on met5
    ====================== ==================================================
 
@@ -408,20 +409,23 @@ The block has the two modes below.
 The block sits in a channel between the TSN bridge to the north and the
 audio serial ports to the south, so the outline is a rectangle of about
 3:1 with its long edges north and south. It is sized at 54% utilization
-of cells and macros, as derived below. These figures are a first estimate,
-and the outline is fixed at RTL freeze from the first placed area.
+of cells and macros, as derived below. The first column is the estimate
+made before the RTL existed, and the second follows from the first
+synthesis at ``LANES`` = 8 (run record "First synthesis and placement").
+The floorplan script derives the core from the synthesized area in the
+same way, until the outline is fixed at RTL freeze.
 
 .. table:: Core size
 
-   ================================================== ==============
-   Item                                               Value
-   ================================================== ==============
-   SRAM area, 12 x 683.1 x 416.54 um                  3.41 mm2
-   Cell area, about 110,000 cells (estimate)          1.1 mm2
-   Placed area                                        4.51 mm2
-   Core area at 54%, 4.51 / 0.54                      8.35 mm2
-   Core at 3:1, 3h x h = 8.35 mm2                     5,000 x 1,670 um
-   ================================================== ==============
+   ======================================== ================= =====================
+   Item                                     Estimate          First synthesis
+   ======================================== ================= =====================
+   SRAM area, 12 x 683.1 x 416.54 um        3.41 mm2          3.414 mm2
+   Cell area                                1.1 mm2           0.590 mm2
+   Placed area                              4.51 mm2          4.004 mm2
+   Core area at 54%                         8.35 mm2          7.416 mm2
+   Core at 3:1, 3h x h                      5,000 x 1,670 um  4,716.8 x 1,572.2 um
+   ======================================== ================= =====================
 
 7.2 Regions
 -----------
@@ -588,6 +592,16 @@ only other value in the accepted range of 4 to 8 for which ``128/L`` is a
 whole number of cycles. Synthesis is run at both values, and
 after the first synthesis ``LANES`` is set to the value whose cell count
 comes nearest 88,000. The testbench runs at both values.
+
+The first synthesis gave 61,321 cells at ``LANES`` = 8 and 48,064 at 4,
+so ``LANES`` stays at 8 (run record "First synthesis and placement"). The
+planned 88,000 cells was an estimate made before any RTL existed, and the
+design needs less logic than assumed: one 48-bit position per stream in
+place of one per channel, one shared 33 x 27 multiplier in the MCR, and
+multipliers of 24 x 24 bits in carry-save form. The planned size is
+therefore corrected to about 61,000 synthesized cells (0.59 mm2 of cell
+area), and no logic is added to reach the earlier figure. The outline is
+derived from the synthesized area (section 7.1).
 
 12. ECO readiness
 =================
