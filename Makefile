@@ -1,6 +1,6 @@
 # ===================================================================
 # Makefile
-# Synthesis and placement of gwyniad_avtp, stage by stage
+# Synthesis, placement and routing of gwyniad_avtp, stage by stage
 # ===================================================================
 
 include tools/tools.mk
@@ -15,11 +15,14 @@ export HOOKS        := $(LAYOUT_HOOKS)
 
 SRAM    := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 KIT_LIB := $(B)/kit/$(SRAM)_TT_1p8V_25C.lib
+KIT_LEF := $(B)/kit/$(SRAM).lef
 
 .PHONY: all synth floorplan macros pins power scan global stitch place lanes \
+        cts groute route final gds timing \
         check-floorplan test-check-floorplan clean FORCE
-all: place
+all: final
 
 # ===================================================================
 # Stage keys
@@ -43,6 +46,18 @@ stitch_inputs    := flow/scan_stitch.tcl flow/settings/floorplan.tcl flow/settin
 placed_inputs    := flow/detail_place.tcl flow/settings/place.tcl $(COMMON_INPUTS) \
                     $(wildcard $(LAYOUT_HOOKS)/detail_place_*.tcl)
 
+# Stages behind the tree open the design at the slow and fast corners.
+CORNER_INPUTS    := flow/open_corners.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
+cts_inputs       := flow/clock_tree.tcl flow/clock_report.tcl flow/settings/clock.tcl \
+                    flow/settings/place.tcl $(CORNER_INPUTS)
+groute_inputs    := flow/global_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(CORNER_INPUTS) \
+                    $(wildcard $(LAYOUT_HOOKS)/global_route_*.tcl)
+routed_inputs    := flow/detail_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(CORNER_INPUTS) \
+                    $(wildcard $(LAYOUT_HOOKS)/detail_route_*.tcl)
+final_inputs     := flow/final.tcl $(CORNER_INPUTS)
+gds_inputs       := flow/merge_gds.py flow/settings/common.tcl
+timing_inputs    := flow/timing.tcl flow/settings/common.tcl constraints/func.sdc constraints/shift.sdc
+
 # $(call stage_key,STAGE,PREVIOUS)
 define stage_key
 $(B)/$(1).key: $(if $(2),$(B)/$(2).key) FORCE
@@ -61,6 +76,12 @@ $(eval $(call stage_key,scan,power))
 $(eval $(call stage_key,global,scan))
 $(eval $(call stage_key,stitch,global))
 $(eval $(call stage_key,placed,stitch))
+$(eval $(call stage_key,cts,placed))
+$(eval $(call stage_key,groute,cts))
+$(eval $(call stage_key,routed,groute))
+$(eval $(call stage_key,final,routed))
+$(eval $(call stage_key,gds,final))
+$(eval $(call stage_key,timing,final))
 
 # ===================================================================
 # Run-time views
@@ -72,18 +93,24 @@ $(KIT_LIB): $(SRAM_LIB)
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The kit's SRAM LEF gives no gate area, so nets into the macro would
+# never count as antennas. Each input pin gets one.
+$(KIT_LEF): $(SRAM_LEF)
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # ===================================================================
 # Synthesis
 # ===================================================================
 
 synth: $(B)/synth/netlist.v
 
-$(B)/synth/netlist.v: $(B)/synth.key | $(KIT_LIB)
+$(B)/synth/netlist.v: $(B)/synth.key | $(KIT_LIB) $(KIT_LEF)
 	$(call synthesize,$(LANES),$(B)/synth) > $(B)/synth.log 2>&1 || { tail -20 $(B)/synth.log; exit 1; }
 	@grep -h '^cells\|^registers\|^area' $(B)/synth/results.txt
 
 # Both accepted lane counts, for the choice of LANES.
-lanes: | $(KIT_LIB)
+lanes: | $(KIT_LIB) $(KIT_LEF)
 	$(call synthesize,8,$(B)/lanes8) > $(B)/lanes8.log 2>&1
 	$(call synthesize,4,$(B)/lanes4) > $(B)/lanes4.log 2>&1
 	@for lanes in 8 4; do printf 'LANES=%s ' $$lanes; \
@@ -105,7 +132,7 @@ pins:      $(B)/pins.odb
 power:     $(B)/power.odb
 scan:      $(B)/scan.odb
 
-$(B)/floorplan.odb: $(B)/floorplan.key | $(B)/synth/netlist.v $(KIT_LIB)
+$(B)/floorplan.odb: $(B)/floorplan.key | $(B)/synth/netlist.v $(KIT_LIB) $(KIT_LEF)
 	env -u IN NETLIST=$(B)/synth/netlist.v OUT=$(B)/floorplan CORE_OUTLINE='$(CORE_OUTLINE)' \
 	    $(call layout,flow/floorplan.tcl,$(B)/floorplan.log) > /dev/null 2>&1 \
 	    || { tail -20 $(B)/floorplan.log; exit 1; }
@@ -144,6 +171,63 @@ $(B)/placed.odb: $(B)/placed.key | $(B)/stitch.odb
 	@cat $(B)/reports/placed_wns.txt
 
 # ===================================================================
+# Clock tree and routing
+# ===================================================================
+
+cts:    $(B)/cts.odb
+groute: $(B)/groute.odb
+route:  $(B)/routed.odb
+
+$(B)/cts.odb: $(B)/cts.key | $(B)/placed.odb
+	$(call stage,cts,flow/clock_tree.tcl,$(B)/placed.odb)
+	@grep '^clock_tree:' $(B)/cts.log
+	@cat $(B)/reports/cts_timing.txt
+
+$(B)/groute.odb: $(B)/groute.key | $(B)/cts.odb
+	$(call stage,groute,flow/global_route.tcl,$(B)/cts.odb)
+	@grep '^global_route:' $(B)/groute.log
+
+# Detailed routing is the longest stage by far, and CI runs the flow up
+# to its end.
+$(B)/routed.odb: $(B)/routed.key | $(B)/groute.odb
+	$(call stage,routed,flow/detail_route.tcl,$(B)/groute.odb)
+	@grep '^detail_route:' $(B)/routed.log
+
+# ===================================================================
+# Final views
+# ===================================================================
+
+FINAL := $(B)/final
+
+final: $(FINAL)/final.gds timing
+
+$(FINAL)/final.def: $(B)/final.key | $(B)/routed.odb
+	@mkdir -p $(FINAL)
+	$(call stage,final/final,flow/final.tcl,$(B)/routed.odb)
+	@grep '^final:' $(FINAL)/final.log
+
+# The cells and SRAMs take their layouts from the kit's GDS.
+gds: $(FINAL)/final.gds
+
+$(FINAL)/final.gds: $(B)/gds.key | $(FINAL)/final.def
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL)/final.def -rd gds_file=$@ > $(B)/gds.log 2>&1 \
+	    || { tail -20 $(B)/gds.log; exit 1; }
+	@grep '^merge_gds:' $(B)/gds.log
+
+# Setup and hold after routing, each mode at each corner in a session
+# of its own.
+TIMING_RUNS := func.ss func.ff shift.ss shift.ff
+
+timing: $(foreach run,$(TIMING_RUNS),$(B)/reports/timing.$(run).txt)
+	@grep -h '^timing:' $^
+
+$(B)/reports/timing.%.txt: $(B)/timing.key | $(FINAL)/final.def
+	@mkdir -p $(dir $@)
+	MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) IN=$(FINAL)/final.odb REPORT=$@ \
+	    $(call layout,flow/timing.tcl,$(B)/timing.$*.log) > /dev/null 2>&1 \
+	    || { tail -20 $(B)/timing.$*.log; exit 1; }
+
+# ===================================================================
 # Checks
 # ===================================================================
 
@@ -167,3 +251,104 @@ clean:
 FORCE:
 
 include ci.mk
+
+# ===================================================================
+# Netlist checks
+# ===================================================================
+
+include tools/netcheck.mk
+
+.PHONY: netlist-checks test-netlist-checks equiv test-equiv scan-shift test-scan-shift \
+        four-state test-four-state
+
+# The checks read the netlist of the last layout stage unless NETLIST
+# names another. A netlist from another build needs its CHAIN_REPORT.
+FINAL_STAGE   ?= placed
+SYNTH_NETLIST := $(B)/synth/netlist.v
+NETLIST       ?= $(B)/netlists/$(FINAL_STAGE).v
+CHAIN_REPORT  ?= $(B)/reports/scan_chains.txt
+CHECKS        := $(B)/checks
+SIM_SEED      ?= 1
+
+CELL_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+EQUIV_LIBS    := $(CELL_LIB) $(KIT_LIB)
+RTL_SOURCES   := $(sort $(wildcard rtl/*.sv))
+SIM_MODELS    := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).v
+SIM_DEFINES   := FUNCTIONAL UNIT_DELAY=\#1
+
+# synth/netlist.v is checked in the folder synth, netlists/placed.v in placed
+netlist_tag = $(notdir $(basename $(patsubst %/netlist.v,%.v,$(1))))
+buildable   = $(filter $(SYNTH_NETLIST) $(B)/netlists/%.v,$(1))
+TAG        := $(call netlist_tag,$(NETLIST))
+
+netlist-checks:      equiv scan-shift four-state
+test-netlist-checks: test-equiv test-scan-shift test-four-state
+
+# -------------------------------------------------------------------
+# Netlists of stage databases
+# -------------------------------------------------------------------
+
+$(B)/netlists/%.v: $(B)/%.odb
+	@mkdir -p $(dir $@)
+	IN=$< OUT=$@ $(call layout,scripts/write_netlist.tcl,$(B)/netlists/$*.log) > /dev/null 2>&1 \
+	    || { tail -20 $(B)/netlists/$*.log; exit 1; }
+
+# -------------------------------------------------------------------
+# Equivalence with the RTL
+# -------------------------------------------------------------------
+
+# Scan is held off and scan_out is left out of both designs. The stages
+# of synthesis guide the proof of every netlist.
+equiv: $(call buildable,$(NETLIST)) $(SYNTH_NETLIST) | $(KIT_LIB)
+	@$(call prove_netlist,equiv,$(NETLIST),$(CHECKS)/equiv/$(TAG),$(B)/synth/stages)
+
+# The data pin of the nco_valid register is inverted in a copy.
+test-equiv: $(call buildable,$(NETLIST)) $(SYNTH_NETLIST) | $(KIT_LIB)
+	@mkdir -p $(CHECKS)/faults
+	@python3 tests/faults/plant_fault.py invert $(NETLIST) $(CHECKS)/faults/inverted.v --port nco_valid \
+	    || { echo "test-equiv: FAIL, no fault planted"; exit 1; }
+	@$(call prove_netlist,test-equiv,$(CHECKS)/faults/inverted.v,$(CHECKS)/equiv/inverted,$(B)/synth/stages,--different)
+
+# -------------------------------------------------------------------
+# Scan shift
+# -------------------------------------------------------------------
+
+scan-shift: $(call buildable,$(NETLIST))
+	@mkdir -p $(CHECKS)/scan_shift/$(TAG)
+	@python3 scripts/scan_chains.py $(CHAIN_REPORT) $(NETLIST) $(CHECKS)/scan_shift/$(TAG)/chains.args \
+	    || { echo "scan_shift: FAIL, no chain lengths"; exit 1; }
+	@$(call simulate_netlist,scan_shift,scan_shift,scan_shift_tb,$(CHECKS)/scan_shift/$(TAG), \
+	    --plusargs $(CHECKS)/scan_shift/$(TAG)/chains.args,$(SIM_MODELS) $(NETLIST) tests/scan_shift_tb.sv)
+
+# Chain 7 is cut in the middle of a copy, and only chain 7 may fail.
+test-scan-shift: $(call buildable,$(NETLIST))
+	@mkdir -p $(CHECKS)/faults $(CHECKS)/scan_shift/broken_chain
+	@python3 tests/faults/plant_fault.py break-chain $(NETLIST) $(CHECKS)/faults/broken_chain.v --chain 7 \
+	    || { echo "test-scan-shift: FAIL, no fault planted"; exit 1; }
+	@python3 scripts/scan_chains.py $(CHAIN_REPORT) $(CHECKS)/faults/broken_chain.v \
+	    $(CHECKS)/scan_shift/broken_chain/chains.args || { echo "test-scan-shift: FAIL, no chain lengths"; exit 1; }
+	@$(call simulate_netlist,test-scan-shift,scan_shift,scan_shift_tb,$(CHECKS)/scan_shift/broken_chain, \
+	    --plusargs $(CHECKS)/scan_shift/broken_chain/chains.args \
+	    --fail 'FAIL. 1 of 16 chains' --fail '^scan_shift: chain 7 after', \
+	    $(SIM_MODELS) $(CHECKS)/faults/broken_chain.v tests/scan_shift_tb.sv)
+
+# -------------------------------------------------------------------
+# Four states from reset
+# -------------------------------------------------------------------
+
+four-state: $(call buildable,$(SYNTH_NETLIST) $(NETLIST))
+	@status=0; \
+	$(foreach netlist,$(SYNTH_NETLIST) $(NETLIST),$(call simulate_netlist,four_state/$(call netlist_tag,$(netlist)), \
+	    four_state,four_state_tb,$(CHECKS)/four_state/$(call netlist_tag,$(netlist)),,$(SIM_MODELS) $(netlist) \
+	    tests/four_state_tb.sv) || status=1;) \
+	if [ $$status = 0 ]; then echo "four_state: PASS"; else echo "four_state: FAIL"; fi; exit $$status
+
+# The reset of the tdm_valid register is tied off in a copy of the
+# synthesized netlist, which passes the check.
+test-four-state: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS)/faults
+	@python3 tests/faults/plant_fault.py tie-reset $(SYNTH_NETLIST) $(CHECKS)/faults/tied_reset.v --port tdm_valid \
+	    || { echo "test-four-state: FAIL, no fault planted"; exit 1; }
+	@$(call simulate_netlist,test-four-state,four_state,four_state_tb,$(CHECKS)/four_state/tied_reset, \
+	    --fail '^four_state: tdm_valid X in',$(SIM_MODELS) $(CHECKS)/faults/tied_reset.v tests/four_state_tb.sv)

@@ -5,7 +5,11 @@
 
 CONFIG      := signoff/gwyniad_avtp.toml
 CI_LOG      := $(B)/ci
-CI_CHECKS   := function lanes4 flow early floorplan floorplan-fault
+CI_CHECKS   := function lanes4 flow early layout floorplan floorplan-fault \
+               equiv scan-shift four-state netlist-faults
+
+# The netlist checks take the routed netlist
+FINAL_STAGE := routed
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -27,19 +31,33 @@ ci:
 
 # RTL, bench and the bench's runs, with the pending rows
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # The bench on a build of the RTL with four lanes
 ci-lanes4:
 	python3 scripts/bench_lanes4.py $(B)/lanes4_bench
 
-# The layout at full size, as far as the flow goes
-ci-flow: place
+# The layout at full size through detailed routing and the final views
+ci-flow: final
 
 # Constraints and taps on the placed layout
 ci-early: place
 	signoff run $(CONFIG) --early $(B)/placed.def
 
+# Legal macros, connected supplies, routed nets, router rules and slack
+# on the final layout; misses that signoff/pending lists don't fail
+ci-layout: final
+	signoff run $(CONFIG) --only placement,macros,grid,routing,antenna,slack
+
 ci-floorplan: check-floorplan
 
 ci-floorplan-fault: test-check-floorplan
+
+# Own netlist checks on the last netlist of the flow, and their faults
+ci-equiv: equiv
+
+ci-scan-shift: scan-shift
+
+ci-four-state: four-state
+
+ci-netlist-faults: test-netlist-checks

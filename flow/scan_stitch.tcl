@@ -115,7 +115,8 @@ proc remove_unloaded {net} {
 
 # Each scan output is the last flop of its chain, gated by scan_mode, so
 # it reads 0 in functional mode as the interface requires.
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set gate_master   [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set scan_mode_net [port_net scan_mode]
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
@@ -138,11 +139,20 @@ dict for {chain flops} $chains {
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_mode_net
     [$gate findITerm X] connect $gated
-    $out connect $gated
+
+    # Every switching port is driven by a buffer of its own
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gated
+    set port_net_new [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm X] connect $port_net_new
+    $out connect $port_net_new
+
     set pin_box [lindex [$out getBPins] 0]
     set box [$pin_box getBBox]
-    $gate setLocation [$box xMin] [$box yMin]
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+    }
 
     set clock [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
     puts $listing [format "%2d %-4s %5d %s %s" $chain $clock [llength $flops] \

@@ -14,12 +14,17 @@ set pdk_srams     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_master   sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef      $pdk_srams/lef/$sram_master.lef
 
-# The SRAM view is a run-time copy without the 0.04 ns pin slew limit,
-# which no cell can meet; the SDC sets the limit on those pins instead.
+# The SRAM views are run-time copies. The LEF gives each input pin a
+# gate area, which the kit's lacks, so antenna repair protects them. The
+# Liberty drops the 0.04 ns pin slew limit, which no cell can meet; the
+# SDC sets the limit on those pins instead.
+set sram_lef      $::env(DESIGN_BUILD)/kit/$sram_master.lef
 set slow_lib      $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib      $pdk_cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_lib      $::env(DESIGN_BUILD)/kit/${sram_master}_TT_1p8V_25C.lib
+set sram_gds      $pdk_srams/gds/$sram_master.gds
+set cell_gds      $pdk_cells/gds/sky130_fd_sc_hd.gds
 
 set site          unithd
 set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1

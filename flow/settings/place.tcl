@@ -7,7 +7,9 @@
 # Global placement
 # -------------------------------------------------------------------
 
-set place_density   0.50
+# At 0.50 the logic packed the middle band and the gaps between the
+# banks, and global routing overflowed there; 0.35 spreads it enough.
+set place_density   0.35
 set place_seed      1
 
 # -------------------------------------------------------------------

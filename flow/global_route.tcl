@@ -1,0 +1,80 @@
+# ===================================================================
+# global_route.tcl
+# Global routing, repair on its wires and antenna diodes
+# ===================================================================
+
+source flow/open_corners.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+
+set reports [stage_reports]
+
+# -------------------------------------------------------------------
+# Layers
+# -------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+
+# -------------------------------------------------------------------
+# Global routing
+# -------------------------------------------------------------------
+
+# Without -allow_congestion the router stops on overflow, so detailed
+# routing never starts from an overfull route.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3  > $reports/groute_unrepaired.txt
+report_tns -max -digits 3         >> $reports/groute_unrepaired.txt
+report_worst_slack -min -digits 3 >> $reports/groute_unrepaired.txt
+
+# -------------------------------------------------------------------
+# Repair on global routes
+# -------------------------------------------------------------------
+
+# The ports still under case analysis are lifted for repair_design
+# alone, so that their buffer trees keep to the slew limit too.
+set held_ports {}
+foreach port $case_ports { if {$port ni $free_ports} { lappend held_ports $port } }
+
+global_route -start_incremental
+foreach port $held_ports { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach port $held_ports { set_case_analysis 0 [get_ports $port] }
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# -------------------------------------------------------------------
+# Antennas
+# -------------------------------------------------------------------
+
+# The SRAM inputs carry a gate area in the run-time LEF, so their long
+# nets are repaired with the rest.
+repair_antennas $diode_master -ratio_margin $antenna_margin
+set antenna_nets [check_antennas -report_file $reports/groute_antennas.txt]
+check_placement -verbose
+
+# -------------------------------------------------------------------
+# Reports
+# -------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3  > $reports/groute_timing.txt
+report_tns -max -digits 3         >> $reports/groute_timing.txt
+report_worst_slack -min -digits 3 >> $reports/groute_timing.txt
+report_tns -min -digits 3         >> $reports/groute_timing.txt
+foreach corner {slow fast} {
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only >> $reports/groute_timing.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.txt
+report_design_area > $reports/groute_area.txt
+puts "global_route: $antenna_nets antenna nets left"
+
+run_hook global_route_post
+save_stage

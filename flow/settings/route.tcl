@@ -1,0 +1,43 @@
+# ===================================================================
+# route.tcl
+# Global and detailed routing, antenna and fill settings
+# ===================================================================
+
+# -------------------------------------------------------------------
+# Global routing
+# -------------------------------------------------------------------
+
+# Capacity kept back on each layer for detailed routing. More than this
+# overfills the middle band and the channels between the banks.
+set layer_adjustment {
+    met1 0.10
+    met2 0.10
+    met3 0.10
+    met4 0.10
+}
+
+# -------------------------------------------------------------------
+# Repair on global routes
+# -------------------------------------------------------------------
+
+set route_setup_margin 0.02
+set route_hold_margin  0.08
+
+# -------------------------------------------------------------------
+# Antennas
+# -------------------------------------------------------------------
+
+set diode_master      sky130_fd_sc_hd__diode_2
+set antenna_margin    30
+
+# -------------------------------------------------------------------
+# Detailed routing and extraction
+# -------------------------------------------------------------------
+
+set route_seed        0
+
+# Extraction rules by corner: the slow corner takes the maximum RC and
+# the fast corner the minimum.
+set rc_rules          $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set rc_max            $rc_rules.max.calibre
+set rc_min            $rc_rules.min.calibre
