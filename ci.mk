@@ -61,3 +61,7 @@ ci-scan-shift: scan-shift
 ci-four-state: four-state
 
 ci-netlist-faults: test-netlist-checks
+
+# README picture of the final layout, made by scripts/layout_picture.py
+picture: final
+	klayout -zz -rd def_file=$(B)/final/final.def -rd png_file=doc/layout.png -r scripts/layout_picture.py

@@ -10,7 +10,10 @@ import pya
 
 KIT = os.environ.get("PDK_ROOT", "/opt/pdk") + "/sky130A/libs.ref"
 SHOWN = {
-    "OUTLINE": 0xff9090a0,
+    "met1": 0xff80a0ff,
+    "met2": 0xffd06060,
+    "met3": 0xff60b060,
+    "met4": 0xffc0a040,
     "met4.OBS": 0xff3060c0,
     "met2.PIN": 0xffe02020,
     "met3.PIN": 0xffe02020,
@@ -22,7 +25,6 @@ options.lefdef_config.lef_files = [
     KIT + "/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef",
     KIT + "/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef",
 ]
-options.lefdef_config.produce_routing = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
@@ -39,7 +41,7 @@ while not layers.at_end():
     if label in SHOWN:
         properties.fill_color = SHOWN[label]
         properties.frame_color = SHOWN[label]
-        properties.dither_pattern = 1 if label == "OUTLINE" else 2
+        properties.dither_pattern = 0 if label == "met4.OBS" else 2
     view.set_layer_properties(layers, properties)
     layers.next()
 
