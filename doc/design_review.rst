@@ -42,8 +42,8 @@ synthesis at both values of ``LANES``.
          the 32nd channel left 523 cycles after            ``c x G`` after the tick, idle when       ``test=enable``
          the tick, and enabling channels 0 to 6            disabled, and a latency of ``G + 12``
          moved channel 7 by 112 cycles.                    from its slot.
-   DR-4  At 4 lanes coefficient banks 2 and 3     Serious  Lane ``j`` sits over bank ``j`` and takes ``make bench-lanes4``,     Project
-         fed no lane, so half of the taps were             taps ``8g + 2j`` and ``8g + 2j + 1`` in   ``make synth-lanes``       scripts
+   DR-4  At 4 lanes coefficient banks 2 and 3     Serious  Lane ``j`` sits over bank ``j`` and takes ``make ci-lanes4``,        Project
+         fed no lane, so half of the taps were             taps ``8g + 2j`` and ``8g + 2j + 1`` in   ``make lanes``             scripts
          never summed.                                     two cycles (design plan, section 3.5).
    DR-5  48 kHz, TAPS 32, a stream stopped after  Serious  A tap at or beyond the write index takes  ``test=stop``              Bench test
          sample 9,999. From read position                  a zero sample and sets UNDERRUN. See
@@ -86,10 +86,10 @@ synthesis at both values of ``LANES``.
    DR-15 The ``pclk`` domain has about 95 flops   Minor    Chains 0 to 14 are balanced within 10%,   Scan chain check           Project
          against about 700 per ``clk`` chain,              and chain 15 is as long as its domain.                               script
          so chain 15 could not be balanced.
-   DR-16 The SRAM read budget left out the 10%    Minor    About 3.0 ns is left for the wire to the  Sign-off timing of the     Not run yet
+   DR-16 The SRAM read budget left out the 10%    Minor    About 3.0 ns is left for the wire to the  Sign-off timing of the     Met (run 3)
          SRAM derate.                                      capture register, with nothing else in    SRAM read paths
                                                            the path (estimate, typical-only model).
-   DR-17 About 3.1 ns of clock insertion delay    None     Not a fault. Port budgets are counted     Sign-off timing of the     Not run yet
+   DR-17 About 3.1 ns of clock insertion delay    None     Not a fault. Port budgets are counted     Sign-off timing of the     Met (run 3)
          at the east edge against the 3.98 ns              from the mean clock arrival, so a         ``nco_*`` ports
          left for the ``nco_*`` ports.                     balanced insertion delay cancels. No
                                                            change.
@@ -120,7 +120,10 @@ synthesis at both values of ``LANES``.
 
 A row marked bench test is covered by a run of the self-checking
 testbench, and a row marked project script by a script of the
-repository. A row marked not run yet waits for a stage of the flow that
-has not been reached (the first placement, sign-off timing or the ECO
-runs). This table claims no result. The results stand in the run
-records, and the measured figures in the table of targets and results.
+repository. Every bench run named here passes on the RTL in the sign-off
+command's bench check. The gate-level runs were last judged before the
+bench's final fixes, so they are not claimed here. A row marked met was judged by the sign-off timing of the
+routed layout (run 3 of the run record "Clock tree, routing and
+sign-off"), where no SRAM read path and no ``nco_*`` port path misses. A
+row marked not run yet waits for the ECO runs or for a placement check of
+the held-word register, which has not been written.
