@@ -64,7 +64,9 @@ def main():
         name = ",".join(word.lstrip("+") for word in plusargs.split())
         run = subprocess.run([str(build / "obj/bench")] + plusargs.split() + [f"+period_ns={period}"],
                              cwd=ROOT, capture_output=True, text=True, timeout=600)
-        lines = run.stdout.strip().splitlines()
+        # The simulator's own report lines, which start with "- ", follow
+        # the bench's verdict.
+        lines = [line for line in run.stdout.strip().splitlines() if not line.startswith("- ")]
         good = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" \
             and "BENCH FAIL" not in run.stdout
         if good:
