@@ -203,7 +203,8 @@ run on layout A failed setup by 3.293 ns (178 ends) and slew and load on
 144 and 25 pins, every port lacked its buffer, and its DRC was clean.
 
 Layout C was judged with ``--only slack,electrical,clocks,drc,routing,antenna``.
-Setup misses by 0.101 ns on 5 ends, and two new faults appear.
+DRC, routing and clocks pass, setup misses by 0.101 ns on 5 ends (TNS
+-0.28 ns), and two new faults appear.
 
 ::
 
