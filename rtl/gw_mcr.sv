@@ -102,7 +102,7 @@ module gw_mcr (
 
   gw_clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (tick),
+    .enable      (tick || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (tick_clk)
   );

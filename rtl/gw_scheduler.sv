@@ -85,7 +85,7 @@ module gw_scheduler #(
 
   gw_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (tick),
+    .enable      (tick || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (snapshot_clk)
   );
