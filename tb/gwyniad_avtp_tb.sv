@@ -425,7 +425,9 @@ module gwyniad_avtp_tb;
     endcase
   endfunction
 
-  // Fields that the specification leaves open are not compared
+  // Not compared: BUSY, the period in use before a measurement window has
+  // ended, the ratio of a stream that is not running, and fields that an EN
+  // change leaves undefined
   function automatic logic [31:0] register_mask(input logic [15:0] address);
     int s;
     int offset;
@@ -682,6 +684,16 @@ module gwyniad_avtp_tb;
     return any_accepted && at_edge >= last_tick_edge && at_edge <= busy_until;
   endfunction
 
+  // Clock recovery cases that the loop test must reach
+  logic [31:0] last_tick_time  = '0;
+  bit          ptp_wrapped     = 1'b0;
+  bit          error_saturated = 1'b0;
+  bit          word_floor      = 1'b0;
+  bit          word_ceiling    = 1'b0;
+
+  // Set while a long train of pulses runs, to log only its end
+  bit bulk_pulses = 1'b0;
+
   function automatic void model_pulse(input longint at_edge);
     pulse_count++;
     last_pulse_edge = at_edge;
@@ -702,12 +714,12 @@ module gwyniad_avtp_tb;
     end
 
     if (!conv_en) begin
-      log_refresh(at_edge);
+      if (!bulk_pulses) log_refresh(at_edge);
       return;
     end
     if (any_accepted && at_edge - last_tick_edge < longint'(mcr_edges())) begin
       if (counter[TICK_IGNORED] != 16'hFFFF) counter[TICK_IGNORED]++;
-      log_refresh(at_edge);
+      if (!bulk_pulses) log_refresh(at_edge);
       return;
     end
     model_tick(at_edge);
@@ -733,6 +745,8 @@ module gwyniad_avtp_tb;
     last_tick_edge = at_edge;
     tick_count++;
     tick_time = 32'(ptp_at(at_edge));
+    if (tick_time < last_tick_time) ptp_wrapped = 1'b1;
+    last_tick_time = tick_time;
 
     // advance, underrun and drain
     for (s = 0; s < stream_count; s++) begin
@@ -789,6 +803,9 @@ module gwyniad_avtp_tb;
           pending[s] = 1'b0;
           if (cfg_loop(s)) begin
             loop_update(error, loop_kp, loop_ki, integrator[s], word[s]);
+            if (error == 32'sh8000_0000) error_saturated = 1'b1;
+            if (word[s] == 32'h0) word_floor = 1'b1;
+            if (word[s] == 32'hFFFF_FFFF) word_ceiling = 1'b1;
             pulse.deadline = at_edge + longint'(mcr_edges());
             pulse.stream   = 3'(s);
             pulse.word     = word[s];
@@ -819,9 +836,6 @@ module gwyniad_avtp_tb;
   int         frame_queue [$];
 
   int         tag_outcome [TAGS] = '{default: '0};
-  int         tag_stalls [TAGS] = '{default: '0};
-  longint     tag_first_edge [TAGS] = '{default: '0};
-  longint     tag_last_edge [TAGS] = '{default: '0};
   bit         tag_done [TAGS] = '{default: '0};
   int         outcome_total [6] = '{default: '0};
 
@@ -1226,6 +1240,7 @@ module gwyniad_avtp_tb;
   int     axi_stalls = '0;
   int     axi_pulses_at_start = '0;
   bit     axi_hold_request = '0;
+  bit     axi_hold_last    = '0;
   int     stall_ratio_x16 = 32;
   int     max_frame_stalls = '0;
   int     max_stalls_outcome [6] = '{default: '0};
@@ -1281,9 +1296,6 @@ module gwyniad_avtp_tb;
     if (axi_stalls * 16 / axi_beats > stall_ratio_x16) stall_ratio_x16 = axi_stalls * 16 / axi_beats;
     if (tag > 0) begin
       tag_outcome[tag]    = outcome;
-      tag_stalls[tag]     = axi_stalls;
-      tag_first_edge[tag] = axi_first_edge;
-      tag_last_edge[tag]  = last_edge;
       tag_done[tag]       = 1'b1;
     end
     if (frame_talker[slot] >= 0) talker_queued[frame_talker[slot]] = 1'b0;
@@ -1345,7 +1357,8 @@ module gwyniad_avtp_tb;
 
     // the last beat waits for the commit window
     if (axi_slot >= 0 && !axi_presenting) begin
-      if (axi_beat == axi_beats - 1 && pulses_active() && edge_count + 1 < commit_open_edge())
+      if (axi_beat == axi_beats - 1 &&
+          (axi_hold_last || (pulses_active() && edge_count + 1 < commit_open_edge())))
         s_axis_tvalid = 1'b0;
       else
         present_beat();
@@ -2288,7 +2301,7 @@ module gwyniad_avtp_tb;
   task automatic test_sequence();
     frame_t f;
     load_coefficients(LOWPASS);
-    set_taps(32);
+    set_taps(40);
     stream_setup(0, 0, 2, 8, 1'b1, 1'b0);
     stream_setup(1, 4, 2, 4, 1'b1, 1'b1);
     map_channels(0, 2, 0);
@@ -2398,7 +2411,6 @@ module gwyniad_avtp_tb;
 
   task automatic test_window();
     frame_t f;
-    int     late_stalls;
     load_coefficients(LOWPASS);
     set_taps(8);
     stream_setup(0, 0, 2, 4, 1'b1, 1'b0);
@@ -2470,7 +2482,7 @@ module gwyniad_avtp_tb;
     int     first_underrun;
     int     first_drain;
     load_coefficients(LOWPASS);
-    set_taps(16);
+    set_taps(24);
     group_add(ADDR_LOOP_KP, 32'd8192);
     group_add(ADDR_LOOP_KI, 32'd1024);
     write_group();
@@ -2513,7 +2525,7 @@ module gwyniad_avtp_tb;
     // a packet committed behind the read position is reached late
     talker_on[0] = 1'b0;
     while (talker_queued[0]) @(negedge clk);
-    while (!index_ge(position[0][47:32], write_index[0] + 16'd11)) @(negedge clk);
+    while (!index_ge(position[0][47:32], write_index[0] + 16'(pres_offset) + 16'd4)) @(negedge clk);
     if (stream_state[0] != STATE_RUN || pending[0]) fail("bench: stream 0 not running without a packet");
     send_talker_frame(0, talker_frame_spec(0), 1, 1'b1);
     expect_outcome(1, RX_GOOD, "frame behind the read position");
@@ -2557,7 +2569,7 @@ module gwyniad_avtp_tb;
     // gPTP time crosses 2^32 about 60 ticks after the streams start
     ptp_origin = 64'h1_0000_0000 - 64'd600_000 - (edge_count * period_ps) / 1000;
 
-    set_taps(32);
+    set_taps(48);
     group_add(ADDR_NCO_SHIFT, 32'd6);
     group_add(ADDR_LOOP_KP, 32'd12000);
     group_add(ADDR_LOOP_KI, 32'd16384);
@@ -2600,7 +2612,7 @@ module gwyniad_avtp_tb;
     reach = reach_edge(3, index);
     f = talker_frame_spec(3);
     f.tv = 1'b1;
-    f.timestamp = 32'(ptp_at(reach)) + 32'h8000_0000 + 32'd20;
+    f.timestamp = 32'(ptp_at(reach)) + 32'h8000_0000 - 32'd20;
     send_talker_frame(3, f, 1, 1'b1);
     expect_outcome(1, RX_GOOD, "packet far in the future");
     wait_ticks(12);
@@ -2625,6 +2637,9 @@ module gwyniad_avtp_tb;
     stream_enable(3, 1'b0);
     check_stream(3);
     check_everything();
+    if (!ptp_wrapped) fail("bench: ptp_time did not cross 2^32 at a tick");
+    if (!error_saturated) fail("bench: no phase error saturated");
+    if (!word_floor || !word_ceiling) fail("bench: the NCO word did not reach both of its limits");
     drain_outputs();
   endtask
 
@@ -2698,10 +2713,26 @@ module gwyniad_avtp_tb;
     check_everything();
     drain_outputs();
     check_counters();
+
+    // TICK_IGNORED stops at its top value
+    for (int s = 0; s < 4; s++) stream_enable(s, 1'b0);
+    cfg_write(ADDR_CH_ENABLE, 32'h0);
+    write_register(ADDR_COUNTERS + 16'(4 * TICK_IGNORED), 32'h0);
+    @(negedge clk);
+    k = edge_count + 40;
+    bulk_pulses = 1'b1;
+    for (int i = 0; i < 66_000; i++) extra_pulses.push_back(k + 2 * i);
+    while (extra_pulses.size() != 0) @(negedge clk);
+    bulk_pulses = 1'b0;
+    log_refresh(edge_count);
+    wait_edges(40);
+    if (counter[TICK_IGNORED] != 16'hFFFF) fail("bench: TICK_IGNORED did not reach its top value");
+    check_counters();
+    check_register(ADDR_TDM_MEASURED);
   endtask
 
   // A transfer and an arrival in one cycle keep the stage at four. The
-  // arrival cycle is taken from the release latency of the specification.
+  // arrival cycle follows from a release latency of G + 12 cycles.
   task automatic check_same_cycle(input logic [15:0] dropped_before);
     if (counter[OUT_DROPPED] - dropped_before != 16'd4)
       fail($sformatf("bench: the same-cycle case drops %0d samples in the model", counter[OUT_DROPPED] - dropped_before));
@@ -2727,7 +2758,6 @@ module gwyniad_avtp_tb;
   task automatic test_coef();
     bit          error;
     logic [31:0] status;
-    longint      k;
     longint      limit;
     int          busy_reads;
     load_coefficients(LOWPASS);
@@ -2751,7 +2781,6 @@ module gwyniad_avtp_tb;
 
     // refused while BUSY right after CONV_EN falls, accepted after
     wait_ticks(1);
-    k = last_tick_edge;
     write_register(ADDR_CTRL, 32'h0);
     apb_write(ADDR_COEFFICIENTS + 16'(4 * 7), 32'h0BAD_0BAD, error);
     if (edge_count + 8 < busy_until && !error) fail("coefficient write accepted while BUSY is 1");
@@ -3161,6 +3190,24 @@ module gwyniad_avtp_tb;
     check_stream(6);
     check_everything();
     drain_outputs();
+
+    // EN falls while a frame of the stream is on the port
+    axi_hold_last = 1'b1;
+    tag_done[9] = 1'b0;
+    inject_frame.push_back(talker_frame_spec(1));
+    inject_due.push_back(edge_count);
+    inject_tag.push_back(9);
+    inject_talker.push_back(-1);
+    talker_advance(1, 1);
+    while (!(axi_slot >= 0 && frame_tag[axi_slot] == 9 && axi_beat == axi_beats - 1)) @(negedge clk);
+    value = {13'b0, stream_cfg[1]};
+    value[17] = 1'b0;
+    write_register(stream_address(1, STREAM_CFG), value);
+    axi_hold_last = 1'b0;
+    wait_tag(9);
+    expect_outcome(9, RX_UNKNOWN, "frame whose stream was disabled during it");
+    check_stream(1);
+    check_counters();
   endtask
 
   // =================================================================

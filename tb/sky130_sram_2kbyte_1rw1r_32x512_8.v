@@ -7,20 +7,20 @@
 
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
-  inout         vccd1,
-  inout         vssd1,
+  inout  wire        vccd1,
+  inout  wire        vssd1,
 `endif
-  input         clk0,
-  input         csb0,
-  input         web0,
-  input  [3:0]  wmask0,
-  input  [8:0]  addr0,
-  input  [31:0] din0,
-  output [31:0] dout0,
-  input         clk1,
-  input         csb1,
-  input  [8:0]  addr1,
-  output [31:0] dout1
+  input  wire        clk0,
+  input  wire        csb0,
+  input  wire        web0,
+  input  wire [3:0]  wmask0,
+  input  wire [8:0]  addr0,
+  input  wire [31:0] din0,
+  output wire [31:0] dout0,
+  input  wire        clk1,
+  input  wire        csb1,
+  input  wire [8:0]  addr1,
+  output wire [31:0] dout1
 );
 
   reg [31:0] memory [0:511];
