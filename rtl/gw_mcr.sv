@@ -102,7 +102,7 @@ module gw_mcr (
 
   gw_clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (tick || !rst_n),
+    .enable      (tick),
     .test_enable (test_mode),
     .gated_clk   (tick_clk)
   );

@@ -85,7 +85,7 @@ module gw_scheduler #(
 
   gw_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (tick || !rst_n),
+    .enable      (tick),
     .test_enable (test_mode),
     .gated_clk   (snapshot_clk)
   );

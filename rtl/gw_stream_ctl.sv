@@ -247,35 +247,35 @@ module gw_stream_ctl (
 
   gw_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      ((tick && running) || align_write || !rst_n),
+    .enable      ((tick && running) || align_write),
     .test_enable (test_mode),
     .gated_clk   (position_clk)
   );
 
   gw_clock_gate u_tick_gate (
     .clk         (clk),
-    .enable      (tick || !rst_n),
+    .enable      (tick),
     .test_enable (test_mode),
     .gated_clk   (tick_clk)
   );
 
   gw_clock_gate u_ratio_gate (
     .clk         (clk),
-    .enable      (ratio_write || !rst_n),
+    .enable      (ratio_write),
     .test_enable (test_mode),
     .gated_clk   (ratio_clk)
   );
 
   gw_clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (start_accept || !rst_n),
+    .enable      (start_accept),
     .test_enable (test_mode),
     .gated_clk   (start_clk)
   );
 
   gw_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (packet_capture || !rst_n),
+    .enable      (packet_capture),
     .test_enable (test_mode),
     .gated_clk   (packet_clk)
   );

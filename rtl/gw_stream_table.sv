@@ -44,7 +44,7 @@ module gw_stream_table (
 
     gw_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((tbl_write && tbl_entry == 4'(e)) || !rst_n),
+      .enable      (tbl_write && tbl_entry == 4'(e)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
