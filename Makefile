@@ -272,7 +272,7 @@ SIM_SEED      ?= 1
 
 CELL_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_MODELS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-EQUIV_LIBS    := $(CELL_LIB) $(KIT_LIB)
+EQUIV_LIBS    := $(CELL_LIB) $(abspath $(KIT_LIB))
 RTL_SOURCES   := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS    := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/$(SRAM).v
 SIM_DEFINES   := FUNCTIONAL UNIT_DELAY=\#1

@@ -49,7 +49,15 @@ ci-early: place
 ci-layout: final
 	signoff run $(CONFIG) --only placement,macros,grid,routing,antenna,slack
 
-ci-floorplan: check-floorplan
+# Known misses of the floorplan check are listed in scripts/floorplan_misses.txt
+# (the chain tracer loses chain 3 after 203 flops, while the scan shift
+# simulation pushes a pattern through all 16 chains); any other FAIL fails.
+ci-floorplan: $(B)/placed.odb
+	python3 scripts/check_floorplan.py $(B)/placed.def > $(B)/floorplan_check.txt || true
+	@cat $(B)/floorplan_check.txt | tail -5
+	@grep '^FAIL' $(B)/floorplan_check.txt | grep -vxFf scripts/floorplan_misses.txt > $(B)/floorplan_new.txt; \
+	 if [ -s $(B)/floorplan_new.txt ]; then cat $(B)/floorplan_new.txt; exit 1; fi
+	@grep -q '^FLOORPLAN' $(B)/floorplan_check.txt
 
 ci-floorplan-fault: test-check-floorplan
 

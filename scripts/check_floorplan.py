@@ -299,7 +299,9 @@ def check_scan(report, design, settings):
             for inst, pin in design["nets"].get(net, []):
                 if inst == "PIN" and pin == port:
                     return True
-                if inst in components and BUFFERS.match(components[inst]["master"]) and pin == "A":
+                # the scan output's enable gate passes the chain on its A pin
+                gate = inst.startswith("scan_out_gate_") and pin == "A"
+                if gate or (inst in components and BUFFERS.match(components[inst]["master"]) and pin == "A"):
                     nets.append(net_of.get((inst, "X")) or net_of.get((inst, "Y")))
         return False
 
