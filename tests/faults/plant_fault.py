@@ -15,7 +15,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "SUM", "COUT", "HI", "LO"}
 # Buffers and inverters that repair may put on a chain or in front of a port
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufinv|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufinv|inv|clkinv|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s\w*df\w*_\d+$")
 
 
