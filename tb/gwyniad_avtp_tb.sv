@@ -69,7 +69,7 @@ module gwyniad_avtp_tb;
   // =================================================================
 
   logic        clk           = 1'b0;
-  logic        rst_n         = 1'b0;
+  logic        rst_n         = 1'b1;
   logic [63:0] s_axis_tdata  = '0;
   logic [7:0]  s_axis_tkeep  = '0;
   logic        s_axis_tvalid = 1'b0;
@@ -86,7 +86,7 @@ module gwyniad_avtp_tb;
   wire  [2:0]  nco_stream;
   wire  [31:0] nco_word;
   logic        pclk          = 1'b0;
-  logic        presetn       = 1'b0;
+  logic        presetn       = 1'b1;
   logic        apb_psel      = 1'b0;
   logic        apb_penable   = 1'b0;
   logic        apb_pwrite    = 1'b0;
@@ -2024,6 +2024,12 @@ module gwyniad_avtp_tb;
 
   task automatic bring_up();
     logic [31:0] status;
+    // Both resets start released for a few cycles of each clock, so that
+    // each synchronizer fills with ones and its output falls when the
+    // reset is applied. A register with an asynchronous reset then sees
+    // that falling edge from any start, also behind a closed clock gate;
+    // a simulator sees no edge on a reset that starts low.
+    #100.0;
     model_core_reset();
     rst_n   = 1'b0;
     presetn = 1'b0;
@@ -2810,6 +2816,25 @@ module gwyniad_avtp_tb;
     wait_ticks(4);
     check_register(ADDR_OVERFLOW);
     if (overflow_bits == 32'h0) fail("bench: the full-scale table caused no overflow");
+
+    // A filter of tap 0 alone, H = 1 in every phase, over TAPS 8. With the
+    // full-scale wave most sums lie just below a multiple of 2^23, so that
+    // a few LSBs added by a tap whose coefficient is 0 carry into the output.
+    cfg_write(ADDR_CTRL, 32'h0);
+    wait_edges(int'(mcr_edges()) + 64);
+    for (int q = 0; q < 32; q++)
+      for (int m = 0; m < 4; m++) write_register(ADDR_COEFFICIENTS + 16'(4 * (64 * q + m)), 32'(m == 0));
+    set_taps(8);
+
+    // a restart with a short lead brings the new samples to tap 0 at once
+    stream_enable(0, 1'b0);
+    talker_on[0] = 1'b0;
+    talker_set_lead(0, 6);
+    stream_enable(0, 1'b1);
+    talker_resume(0);
+    cfg_write(ADDR_CTRL, 32'h1);
+    wait_ticks(12);
+    if (stream_state[0] != STATE_RUN) fail("bench: stream 0 not running with the one-tap filter");
     check_everything();
     drain_outputs();
   endtask
