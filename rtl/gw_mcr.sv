@@ -473,18 +473,48 @@ module gw_mcr (
       align_write  <= 1'b0;
       loop_write   <= 1'b0;
       ratio_write  <= 1'b0;
-      nco_valid    <= 1'b0;
-      nco_stream   <= 3'd0;
-      nco_word     <= 32'd0;
     end else begin
       write_stream <= stream;
       align_write  <= align_fire;
       loop_write   <= loop_fire;
       ratio_write  <= ratio_fire;
-      nco_valid    <= nco_fire;
-      if (nco_fire) begin
-        nco_stream <= stream;
-        nco_word   <= nco_value;
+    end
+  end
+
+  // The NCO word takes two register stages. The stream select sits with
+  // the stream state, while the port registers stand by the east edge
+  // for the clock generator's output delay; in between, the word has a
+  // cycle of its own to cross the die (one stage was 0.10 ns short at
+  // the slow corner after routing).
+  logic        nco_fire_q;
+  logic [2:0]  nco_stream_q;
+  logic [31:0] nco_value_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_fire_q <= 1'b0;
+    end else begin
+      nco_fire_q <= nco_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nco_fire) begin
+      nco_stream_q <= stream;
+      nco_value_q  <= nco_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_valid  <= 1'b0;
+      nco_stream <= 3'd0;
+      nco_word   <= 32'd0;
+    end else begin
+      nco_valid <= nco_fire_q;
+      if (nco_fire_q) begin
+        nco_stream <= nco_stream_q;
+        nco_word   <= nco_value_q;
       end
     end
   end
