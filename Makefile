@@ -36,7 +36,6 @@ COMMON_INPUTS := flow/open.tcl flow/settings/common.tcl constraints/func.sdc too
 synth_inputs     := $(sort $(wildcard rtl/*.sv)) tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
 synth_words      := LANES=$(LANES)
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
-floorplan_words  := CORE_OUTLINE=$(CORE_OUTLINE)
 macros_inputs    := flow/macros.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
 pins_inputs      := flow/pins.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
 power_inputs     := flow/power.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
@@ -133,7 +132,7 @@ power:     $(B)/power.odb
 scan:      $(B)/scan.odb
 
 $(B)/floorplan.odb: $(B)/floorplan.key | $(B)/synth/netlist.v $(KIT_LIB) $(KIT_LEF)
-	env -u IN NETLIST=$(B)/synth/netlist.v OUT=$(B)/floorplan CORE_OUTLINE='$(CORE_OUTLINE)' \
+	env -u IN NETLIST=$(B)/synth/netlist.v OUT=$(B)/floorplan \
 	    $(call layout,flow/floorplan.tcl,$(B)/floorplan.log) > /dev/null 2>&1 \
 	    || { tail -20 $(B)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $(B)/floorplan.log

@@ -22,6 +22,22 @@ set reports [stage_reports]
 # scan_mode, under case analysis, and the clock ports get none.
 buffer_ports -inputs -outputs
 
+# Later repair may take a port buffer out or hang logic on a port's own
+# net again (presetn lost its buffer that way), so the nets between the
+# ports and their buffers are kept as they are from here on. The ports
+# under case analysis are left out: their nets get buffer trees from
+# repair with the case lifted, and scan_mode's net, which reaches the 16
+# scan_out gates along the south edge, broke the slew limit when kept.
+set kept_port_nets 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_name $port] in $case_ports} { continue }
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL"} { continue }
+    $net setDoNotTouch 1
+    incr kept_port_nets
+}
+puts "clock_tree: $kept_port_nets port nets kept"
+
 # -------------------------------------------------------------------
 # Trunk and spine geometry
 # -------------------------------------------------------------------

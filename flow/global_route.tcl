@@ -19,6 +19,27 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
+# Nets into the SRAMs' data, address and control pins keep below met4,
+# but for the way into the pin. The macros' pins are on met4 and carry a
+# gate area of 0.06 um2 alone, so a long met4 run on such a net breaks
+# the met4 side-area ratio of 400 (one net read 3,629 at sign-off), and a
+# diode, which allows 2,778, does not cure it. The hook gives the layer
+# range to the router, which keeps to it as far as it can.
+set block [ord::get_db_block]
+set sram_input_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        lappend sram_input_nets [$net getName]
+    }
+}
+set sram_input_nets [lsort -unique $sram_input_nets]
+puts "global_route: [llength $sram_input_nets] nets into SRAM inputs kept on $sram_input_layers"
+run_hook global_route_pre
+
 # -------------------------------------------------------------------
 # Global routing
 # -------------------------------------------------------------------

@@ -19,5 +19,5 @@ set repeater_reach  600.0
 # Repair after the tree
 # -------------------------------------------------------------------
 
-set cts_setup_margin 0.05
+set cts_setup_margin 0.20
 set cts_hold_margin  0.10

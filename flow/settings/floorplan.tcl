@@ -7,16 +7,18 @@
 # Outline
 # -------------------------------------------------------------------
 
-# Core sized from the synthesized cells plus the macros. CORE_OUTLINE
-# (width height in um) replaces the estimate once the outline is frozen.
+# The outline is fixed at RTL freeze. It gives 54 % utilization to the
+# cells and macros of the placed layout at the freeze, 4,195,692 um2
+# (cells, taps, scan flops and placement repair 781,230 um2, twelve SRAMs
+# 3,414,462 um2), at an aspect ratio of 3:1, rounded to whole sites and
+# rows: 4,828.16 x 1,610.24 um of core. The derivation stands in the
+# specification, section "RTL freeze and outline". An empty core_outline
+# sizes the core from the synthesized area at the utilization and aspect
+# ratio below, as before the freeze.
 set utilization     0.54
 set aspect_ratio    3.0
 set core_margin     10.0
-if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
-    set core_outline $::env(CORE_OUTLINE)
-} else {
-    set core_outline {}
-}
+set core_outline    {4828.16 1610.24}
 
 # -------------------------------------------------------------------
 # Macro rows

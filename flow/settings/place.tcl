@@ -27,6 +27,9 @@ set cap_margin      20
 # -------------------------------------------------------------------
 
 # Setup is repaired at placement with some margin for the clock tree.
+# Sign-off's timer read long-wire paths up to 0.14 ns slower than the
+# flow's on the same extracted routes, so every repair keeps a margin
+# above that.
 set tie_padding     1
-set setup_margin    0.10
+set setup_margin    0.20
 set report_paths    50

@@ -16,12 +16,18 @@ set layer_adjustment {
     met4 0.10
 }
 
+# Layers of the nets into SRAM data, address and control pins
+set sram_input_layers met1-met3
+
 # -------------------------------------------------------------------
 # Repair on global routes
 # -------------------------------------------------------------------
 
-set route_setup_margin 0.02
+set route_setup_margin 0.15
 set route_hold_margin  0.08
+
+# Repair on extracted routes, after detailed routing
+set routed_setup_margin 0.15
 
 # -------------------------------------------------------------------
 # Antennas
