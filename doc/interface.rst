@@ -579,3 +579,39 @@ In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clock ports
 carry the 25 MHz shift clock. ``scan_mode`` makes the internal resets
 follow ``rst_n`` and ``presetn`` directly and holds the clock gates open.
 Chains 0 to 14 hold the ``clk`` domain and chain 15 the ``pclk`` domain.
+
+13. RTL freeze and outline
+==========================
+
+The RTL is frozen at commit ``a586c56`` ("Give the NCO word a register
+stage of its own"), with ``LANES`` = 8. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the outline
+below is fixed.
+
+The outline gives 54% utilization to the cells and macros of the placed
+layout of the frozen RTL (flow run D, on the commit above, with the
+placement repair in place), at an aspect ratio of 3:1. The core is
+rounded to whole placement sites (0.46 um) and rows (2.72 um), and the die
+adds the core margin of 10.12 um on the west and east and 10.88 um on the
+north and south.
+
+.. table:: Outline at RTL freeze
+
+   ============================================= ============================
+   Item                                          Value
+   ============================================= ============================
+   Twelve SRAMs, 12 x 683.1 x 416.54 um          3,414,462 um2
+   Cells, taps, scan flops and placement repair  781,230 um2
+   Placed cells and macros                       4,195,692 um2
+   Core area at 54%                              7,769,800 um2
+   Core width, sqrt(3 x area), to 10,496 sites   4,828.16 um
+   Core height, area / width, to 592 rows        1,610.24 um
+   Core                                          4,828.16 x 1,610.24 um,
+                                                 7,774,496 um2 (53.97%)
+   Die                                           4,848.40 x 1,632.00 um,
+                                                 7,912,589 um2 (7.91 mm2)
+   Aspect ratio of the die                       2.97 : 1
+   ============================================= ============================
+
+Clock trees, routing repair and fill come on top of the placed area, so
+the final utilization is higher than 54%.

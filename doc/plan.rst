@@ -38,12 +38,12 @@ The main figures of the design are listed below.
    Core clock             ``clk``, 108 MHz (9.259 ns) at ss_100C_1v60
    APB clock              ``pclk``, 50 MHz, asynchronous to ``clk``
    Scan shift             25 MHz on both clock ports
-   Cells                  61,321 synthesized at ``LANES`` = 8 (section 11)
+   Cells                  60,893 synthesized at ``LANES`` = 8, frozen RTL (section 11)
    Memories               12 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
    Streams and channels   8 and 32, at 48 or 96 kHz
    Filter                 128 taps x 32 phases, 16-bit coefficients
    MAC lanes              ``LANES`` = 8 (planned) or 4
-   Core outline           4,716.8 x 1,572.2 um (section 7.1)
+   Core outline           4,828.16 x 1,610.24 um, fixed at RTL freeze (7.1)
    Routing                signals on met1 to met4, supply straps on met5
    ====================== ==================================================
 
@@ -301,12 +301,17 @@ the regions of section 7.2.
    Parser to ring bank 7 (write bus)     3.8    1.9      by the rule
    Register file to the MCR (settings)   5.0    2.5      by the rule
    gPTP time to the scheduler            3.2    1.6      by the rule
+   MCR stream select to NCO port regs    3.8    1.9      1 (added after routing)
    ===================================== ====== ======== ===================
 
 The crossbar gets its two stages because it runs beside the two stages of
 the coefficient interpolation, and each stage then carries about half of
 its wire. The last three paths are below 6 ns in wire alone, so the logic
-at their ends decides their stages after synthesis. None of them is on
+at their ends decides their stages after synthesis. The MCR's stream
+select was placed with the stream state in the west, away from its
+planned north-east region, and its NCO word missed setup by 0.101 ns at
+the slow corner in sign-off (run 3), so the word got a register stage of
+its own before the port registers. None of them is on
 the path of section 4, so they do not change the latency.
 
 5.4 Port budgets
@@ -409,23 +414,24 @@ The block has the two modes below.
 The block sits in a channel between the TSN bridge to the north and the
 audio serial ports to the south, so the outline is a rectangle of about
 3:1 with its long edges north and south. It is sized at 54% utilization
-of cells and macros, as derived below. The first column is the estimate
-made before the RTL existed, and the second follows from the first
-synthesis at ``LANES`` = 8 (run record "First synthesis and placement").
-The floorplan script derives the core from the synthesized area in the
-same way, until the outline is fixed at RTL freeze.
+of cells and macros. The first column is the estimate made before the RTL
+existed, and the second follows from the first synthesis at ``LANES`` = 8
+(run record "First synthesis and placement"). The third is the outline
+fixed at RTL freeze, from the placed cells and macros of the frozen RTL;
+the interface specification derives it in its section "RTL freeze and
+outline", and the floorplan script takes it as set.
 
 .. table:: Core size
 
-   ======================================== ================= =====================
-   Item                                     Estimate          First synthesis
-   ======================================== ================= =====================
-   SRAM area, 12 x 683.1 x 416.54 um        3.41 mm2          3.414 mm2
-   Cell area                                1.1 mm2           0.590 mm2
-   Placed area                              4.51 mm2          4.004 mm2
-   Core area at 54%                         8.35 mm2          7.416 mm2
-   Core at 3:1, 3h x h                      5,000 x 1,670 um  4,716.8 x 1,572.2 um
-   ======================================== ================= =====================
+   ================================ ================= ===================== =====================
+   Item                             Estimate          First synthesis       RTL freeze (placed)
+   ================================ ================= ===================== =====================
+   SRAM area, 12 x 683.1 x 416.54   3.41 mm2          3.414 mm2             3.414 mm2
+   Cell area                        1.1 mm2           0.590 mm2             0.781 mm2
+   Placed area                      4.51 mm2          4.004 mm2             4.196 mm2
+   Core area at 54%                 8.35 mm2          7.416 mm2             7.770 mm2
+   Core at 3:1, 3h x h              5,000 x 1,670 um  4,716.8 x 1,572.2 um  4,828.16 x 1,610.24 um
+   ================================ ================= ===================== =====================
 
 7.2 Regions
 -----------
@@ -600,8 +606,10 @@ design needs less logic than assumed: one 48-bit position per stream in
 place of one per channel, one shared 33 x 27 multiplier in the MCR, and
 multipliers of 24 x 24 bits in carry-save form. The planned size is
 therefore corrected to about 61,000 synthesized cells (0.59 mm2 of cell
-area), and no logic is added to reach the earlier figure. The outline is
-derived from the synthesized area (section 7.1).
+area), and no logic is added to reach the earlier figure. The frozen RTL
+synthesizes to 60,893 cells (flow run D). The outline was first derived
+from the synthesized area, and is now fixed from the placed area at RTL
+freeze (section 7.1).
 
 12. ECO readiness
 =================
