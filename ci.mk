@@ -49,9 +49,9 @@ ci-early: place
 ci-layout: final
 	signoff run $(CONFIG) --only placement,macros,grid,routing,antenna,slack
 
-# Known misses of the floorplan check are listed in scripts/floorplan_misses.txt
-# (the chain tracer loses chain 3 after 203 flops, while the scan shift
-# simulation pushes a pattern through all 16 chains); any other FAIL fails.
+# Known misses of the floorplan check would be listed, one FAIL line
+# each, in scripts/floorplan_misses.txt (none at present); any other
+# FAIL fails.
 ci-floorplan: $(B)/placed.odb
 	python3 scripts/check_floorplan.py $(B)/placed.def > $(B)/floorplan_check.txt || true
 	@cat $(B)/floorplan_check.txt | tail -5
