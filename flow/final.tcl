@@ -16,11 +16,14 @@ set final [file dirname $::env(OUT)]
 save_stage
 write_verilog -remove_cells [concat $fill_masters $tap_master] $final/final.v
 
-# Layout views that the GDS merge reads, one name and path a line
+# Layout views that the GDS merge reads, one name and full path a line.
+# KLayout takes a relative LEF path from the DEF's folder, where the
+# run-time SRAM LEF is not: the SRAMs then became empty dummy cells in the
+# GDS with only a warning, and sign-off's LVS found them missing.
 set views [open $final/final.views w]
 foreach {name path} [list tech_lef $tech_lef cell_lef $cell_lef sram_lef $sram_lef \
                           cell_gds $cell_gds sram_gds $sram_gds layer_tech $platform_dir/sky130hd.lyt] {
-    puts $views "$name $path"
+    puts $views "$name [file normalize $path]"
 }
 close $views
 

@@ -15,6 +15,16 @@ with open(os.path.join(os.path.dirname(def_file), "final.views")) as listing:
         name, path = line.split(None, 1)
         views[name] = path.strip()
 
+# KLayout skips a LEF that it cannot find with only a warning, and makes
+# an empty dummy of each macro that it then lacks, which the kit's GDS
+# fills at the wrong origin. Every view must be found, by a full path,
+# since KLayout takes a relative one from the DEF's folder.
+absent = sorted(name for name, path in views.items()
+                if not os.path.isabs(path) or not os.path.isfile(path))
+if absent:
+    raise RuntimeError("merge_gds: views not found: " + " ".join(
+        "%s (%s)" % (name, views[name]) for name in absent))
+
 # -------------------------------------------------------------------
 # DEF with the LEF views
 # -------------------------------------------------------------------
