@@ -20,7 +20,7 @@ KIT_LIB := $(B)/kit/$(SRAM)_TT_1p8V_25C.lib
 KIT_LEF := $(B)/kit/$(SRAM).lef
 
 .PHONY: all synth floorplan macros pins power scan global stitch place lanes \
-        cts groute route final gds timing \
+        cts groute route drcfix final gds timing \
         check-floorplan test-check-floorplan clean FORCE
 all: final
 
@@ -53,6 +53,8 @@ groute_inputs    := flow/global_route.tcl flow/settings/route.tcl flow/settings/
                     $(wildcard $(LAYOUT_HOOKS)/global_route_*.tcl)
 routed_inputs    := flow/detail_route.tcl flow/settings/route.tcl flow/settings/place.tcl $(CORNER_INPUTS) \
                     $(wildcard $(LAYOUT_HOOKS)/detail_route_*.tcl)
+drcfix_inputs    := flow/drc_eco.tcl flow/settings/drc_eco.tcl flow/settings/route.tcl flow/settings/place.tcl \
+                    $(CORNER_INPUTS)
 final_inputs     := flow/final.tcl $(CORNER_INPUTS)
 gds_inputs       := flow/merge_gds.py flow/settings/common.tcl
 timing_inputs    := flow/timing.tcl flow/settings/common.tcl constraints/func.sdc constraints/shift.sdc
@@ -78,7 +80,8 @@ $(eval $(call stage_key,placed,stitch))
 $(eval $(call stage_key,cts,placed))
 $(eval $(call stage_key,groute,cts))
 $(eval $(call stage_key,routed,groute))
-$(eval $(call stage_key,final,routed))
+$(eval $(call stage_key,drcfix,routed))
+$(eval $(call stage_key,final,drcfix))
 $(eval $(call stage_key,gds,final))
 $(eval $(call stage_key,timing,final))
 
@@ -192,6 +195,15 @@ $(B)/routed.odb: $(B)/routed.key | $(B)/groute.odb
 	$(call stage,routed,flow/detail_route.tcl,$(B)/groute.odb)
 	@grep '^detail_route:' $(B)/routed.log
 
+# The last rule markers of the routed layout are cleared by moving single
+# cells, listed with their markers in flow/settings/drc_eco.tcl, and
+# routing their nets again.
+drcfix: $(B)/drcfix.odb
+
+$(B)/drcfix.odb: $(B)/drcfix.key | $(B)/routed.odb
+	$(call stage,drcfix,flow/drc_eco.tcl,$(B)/routed.odb)
+	@grep '^drc_eco:' $(B)/drcfix.log
+
 # ===================================================================
 # Final views
 # ===================================================================
@@ -200,9 +212,9 @@ FINAL := $(B)/final
 
 final: $(FINAL)/final.gds timing
 
-$(FINAL)/final.def: $(B)/final.key | $(B)/routed.odb
+$(FINAL)/final.def: $(B)/final.key | $(B)/drcfix.odb
 	@mkdir -p $(FINAL)
-	$(call stage,final/final,flow/final.tcl,$(B)/routed.odb)
+	$(call stage,final/final,flow/final.tcl,$(B)/drcfix.odb)
 	@grep '^final:' $(FINAL)/final.log
 
 # The cells and SRAMs take their layouts from the kit's GDS.

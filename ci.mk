@@ -8,8 +8,9 @@ CI_LOG      := $(B)/ci
 CI_CHECKS   := function lanes4 flow early layout floorplan floorplan-fault \
                equiv scan-shift four-state netlist-faults
 
-# The netlist checks take the routed netlist
-FINAL_STAGE := routed
+# The netlist checks take the netlist of the last layout stage, the
+# routed layout after its rule fixes
+FINAL_STAGE := drcfix
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
