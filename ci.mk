@@ -74,3 +74,17 @@ ci-netlist-faults: test-netlist-checks
 # README picture of the final layout, made by scripts/layout_picture.py
 picture: final
 	klayout -zz -rd def_file=$(B)/final/final.def -rd png_file=doc/layout.png -r scripts/layout_picture.py
+
+# The whole sign-off, outside CI: every stage to GDS with the rule fixes,
+# the whole run of the sign-off command, then the project's own checks
+# (floorplan, four-lane bench, netlist checks and their planted faults).
+# Each part runs even when one before it fails; the target fails if any
+# did. About 55 minutes on 8 threads.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for check in floorplan floorplan-fault lanes4 equiv scan-shift four-state netlist-faults; do \
+	    $(MAKE) --no-print-directory ci-$$check || { echo "signoff: $$check FAIL"; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "signoff: every part passed"; else echo "signoff: FAIL"; fi; exit $$status

@@ -200,7 +200,40 @@ the run-time SRAM LEF beside the DEF. It was stopped in its DRC step. The
 gate-level runs, which had failed from random starts before the bench
 change, passed in runs 4 and 5, so that pending row was removed.
 
-6. Open points
+6. Rule fix on the routed layout
+================================
+
+A scripted stage, ``drcfix`` (``flow/drc_eco.tcl``), now follows detailed
+routing. It opens the routed database, takes the fillers out, moves each
+cell that ``flow/settings/drc_eco.tcl`` lists by whole sites, away from
+the cell that it abuts, destroys the wires of its nets, routes them again
+incrementally (global, then detailed), and puts the fillers back. It
+stops if a listed cell no longer abuts the named neighbour or its new
+sites are taken; a reversed entry was seen to stop it.
+
+On layout E it moved ``remap20368`` (and2_0) one site east of
+``remap20369`` (o21ai_0), leaving 0.46 um between their nitride poly cuts.
+Three nets were routed again in about ten seconds, with 0 router
+violations and 0 antenna nets; the flow's timing is unchanged (+0.186 ns
+setup at ss, +0.063 ns hold at ff), and the project's equivalence,
+scan-shift and four-state checks pass on the stage's netlist.
+
+Run 6, a whole run with ``--record`` on the layout after the fix
+(commit ``f6037ec``), took 41 minutes. Every check that had anything to
+judge passed, DRC among them; the run ended in SIGNOFF FAIL only because
+the npc.2 row in ``signoff/pending`` no longer had a failure under it::
+
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/npc.2: nothing fails under the pending row
+         gwyniad_avtp:drc:rule/npc.2: remove the row
+   figures: setup_slack_ns=0.073418 hold_slack_ns=0.043221 power_mw=198.38
+   wire_length_um=6.1993e+06
+   SIGNOFF FAIL gwyniad_avtp (not signed off): 28 passed; failed: drc
+
+The row was removed, and ``signoff/pending`` is empty.
+
+7. Open points
 ==============
 
 * The global route of layout E uses part of the capacity kept back for
