@@ -233,6 +233,26 @@ the npc.2 row in ``signoff/pending`` no longer had a failure under it::
 
 The row was removed, and ``signoff/pending`` is empty.
 
+Run 7, a whole run with ``--record`` on the same layout and commit
+``3847e03`` (the empty pending list), took 42 minutes and ended in
+SIGNOFF PASS::
+
+   PASS  slack        45 of 45 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+         note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+         note: density was not checked
+   figures: synth_cells=60881 die_area_um2=7.9126e+06 core_area_um2=7.7745e+06
+   cell_area_um2=7.8188e+05 wire_length_um=6.1993e+06 power_mw=198.38
+   period_ns=9.259 setup_slack_ns=0.073418 hold_slack_ns=0.043221
+   SIGNOFF PASS gwyniad_avtp: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Setup slack +0.073 ns, hold +0.043 ns, static IR drop 0.055 % (VDD) and
+0.037 % (VSS), power 198.4 mW on the workload at tt. The DRC deck ran
+without density rules and does not look inside the SRAMs, whose kit
+layouts stand as black boxes.
+
 7. Open points
 ==============
 
@@ -240,6 +260,11 @@ The row was removed, and ``signoff/pending`` is empty.
   detailed routing on 3,398 gcell edges (section 4).
 * Routed clock skew of 0.83 ns at ss is not repaired; sign-off's clock
   check passes.
-* Two mutants survive (29 and 104 of the draw); the bench catches 28 of
+* Two mutants survive (29 and 104 of the draw); the bench catches 29 of
   30 and 19 of 20.
+* No functional ECO has been made yet, and ``make signoff`` has not been
+  run as one command; runs 5 to 7 were started by hand on the built
+  layout.
+* Metal density fill was not added, and the decks ran without density
+  rules.
 * The SRAM timing and power rest on typical-only views.

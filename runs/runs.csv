@@ -7,3 +7,4 @@ route_b_lanes8,8,sign-off,79050,4188715,4719.1 x 1572.2,57.3,-0.279,-2.43,0.123,
 route_c_lanes8,8,sign-off (timing and decks),79543,4194282,4719.1 x 1572.2,57.4,-0.101,-0.28,0.118,0,0
 route_d_lanes8,8,sign-off (timing and limits),,,4828.62 x 1610.24,,0.230,0.00,0.069,,
 route_e_lanes8,8,sign-off (whole run 5),79389,4266436,4828.16 x 1610.24,54.9,0.067,0.00,0.043,0,1
+route_e_fix_lanes8,8,sign-off (whole run 7; SIGNOFF PASS),79389,4266436,4828.16 x 1610.24,54.9,0.073,0.00,0.043,0,0
