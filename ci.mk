@@ -116,11 +116,16 @@ picture: final
 # make signoff signed off the base and skipped both revisions.
 SIGNOFF_LEVELS = $(DESIGN) $(addprefix $(DESIGN)_,$(ECO_LEVELS))
 
+# Cores of each whole sign-off run, pinned so that runs repeat. Without
+# it the command's DRC ran on two threads and took 38 to 47 minutes of
+# each level's 65 to 77.
+SIGNOFF_CORES := 12
+
 .PHONY: signoff
 signoff: final ecos
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml || { echo "signoff: $$level FAIL"; status=1; }; \
+	    signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml || { echo "signoff: $$level FAIL"; status=1; }; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    for target in views views-check pin-order-check; do \

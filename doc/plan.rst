@@ -709,8 +709,16 @@ changed whatever its patterns. The cone of each changed input is then
 copied from the patched netlist, down to nets that the routed layout
 already computes (equal patterns, or their complement through one
 inverter); a net that reads a new register is never taken from the
-base. Equivalence of the final netlist with the patched RTL is the proof,
-since equal patterns only choose where the copy stops.
+base. Equal patterns only propose a reuse: each reused net, complement
+and constant tie is proven equal by z3 as a function of the shared start
+points before it is taken, and one that is not proven (different, or no
+answer within 60 s) is refused, so that its cell is copied and the copy
+goes on below it. Random patterns alone had taken wide decodes for
+constants and an ``or3`` for the complement of a stream's commit
+acceptance in ECO 2, and its netlist failed the workload (section 5 of
+the ECO trial record). Which register inputs changed is still decided by
+the patterns alone; equivalence of the final netlist with the patched RTL
+is the proof of the whole revision.
 
 13.2 Layout
 -----------

@@ -163,6 +163,13 @@ proc eco_net {kind args} {
         net      { return [find_net [lindex $args 0]] }
         new      { return [find_net [lindex $args 0]] }
         inverted { return [inverted_net [find_net [lindex $args 0]]] }
+        input {
+            # the net that an input of a layout cell reads now
+            lassign $args name pin
+            set net [[[find_inst $name] findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "eco: $name $pin reads no net" }
+            return $net
+        }
         output {
             lassign $args name pin polarity
             set inst [find_inst $name]
@@ -212,7 +219,7 @@ proc eco_reconnect {name pin args} {
     }
     $iterm connect $net
     lappend ::touched_nets [$net getName]
-    puts "eco: [$iterm getInst] $pin now reads [$net getName]"
+    puts "eco: [[$iterm getInst] getName] $pin now reads [$net getName]"
 }
 
 source $::env(PATCH)
@@ -498,25 +505,46 @@ proc chain_of {inst} {
     error "eco: the chain of [$inst getName] does not end"
 }
 
+# Sinks of a clock leaf: every pin on the net but its driver's
+proc leaf_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr sinks }
+    }
+    return $sinks
+}
+
 set chain_added [dict create]
+set leaf_added [dict create]
 foreach entry $new_registers {
     lassign $entry inst clock
     set clock [string map {port:clk port:clk} $clock]
     if {![dict exists $flops_by_root $clock]} { error "eco: no flop on clock $clock for [$inst getName]" }
     lassign [$inst getLocation] x y
-    set best "NULL"
-    set best_distance 0
+    set by_distance {}
     foreach flop [dict get $flops_by_root $clock] {
         lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
-        }
+        lappend by_distance [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
     }
 
-    # Same leaf as the nearest flop of its clock
+    # Same leaf as the nearest flop of its clock whose leaf has room: a
+    # leaf takes at most eco_leaf_new new flops and reaches at most
+    # eco_leaf_sinks pins, so that a patch's register group spreads over
+    # the leaves around it instead of loading one leaf buffer past the
+    # clock slew limit.
+    set best "NULL"
+    foreach item [lsort -integer -index 0 $by_distance] {
+        set flop [lindex $item 1]
+        set leaf [[$flop findITerm CLK] getNet]
+        set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+        if {[leaf_sinks $leaf] < $::eco_leaf_sinks && $added < $::eco_leaf_new} {
+            set best $flop
+            break
+        }
+    }
+    if {$best eq "NULL"} { error "eco: no leaf of clock $clock has room for [$inst getName]" }
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
     [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
 
     # Into the chain just ahead of that flop
@@ -536,6 +564,10 @@ foreach entry $new_registers {
     $inst setLocation {*}[$best getLocation]
     out_of_channel $inst
     puts [format "eco: %s on the leaf of %s, chain %d" [$inst getName] [$best getName] $chain]
+}
+
+dict for {leaf added} $leaf_added {
+    puts [format "eco: clock leaf %s takes %d new flops, %d sinks" $leaf $added [leaf_sinks [$block findNet $leaf]]]
 }
 
 # Chain report of the revision, from the base's

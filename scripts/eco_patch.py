@@ -10,23 +10,39 @@ writes the cells that must be added to the routed database as a Tcl
 script for flow/eco.tcl.
 
 Each net of both netlists gets a signature: the value of its cone under
-256 random assignments of the cone's start points (ports, register
+1,024 random assignments of the cone's start points (ports, register
 outputs, SRAM outputs, clock-gate outputs), drawn from the start point's
 name, so that a start point has the same value in both netlists. A net of
 the patched netlist whose signature equals that of a net that the routed
-database still has is taken from the database; the rest of each changed
-cone is copied. The equivalence check of the patched layout against the
-patched RTL is the proof; the signatures only choose the cut."""
+database still has is a candidate for reuse, and a net whose signature
+is constant a candidate for a tie. Signatures only propose: each reuse, complement or tie is proven
+with z3 over the shared start points before it is taken, and one that is
+not proven is refused and its cell copied. The equivalence check of the
+patched layout against the patched RTL remains the proof of the whole
+revision."""
 
 import argparse
+import ast
 import hashlib
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
 BLOCK = 256
 WIDTH = 4 * BLOCK
 MASK = (1 << WIDTH) - 1
+
+# Patterns added from the counterexamples of refused proofs: each a dict
+# of start point name to value, one bit each above the random ones
+EXTRA_PATTERNS = []
+
+
+def set_patterns(extra):
+    """Adds patterns; every signature must then be computed again."""
+    global MASK
+    EXTRA_PATTERNS.extend(extra)
+    MASK = (1 << (WIDTH + len(EXTRA_PATTERNS))) - 1
 PREFIX = "sky130_fd_sc_hd__"
 
 # -------------------------------------------------------------------
@@ -86,6 +102,11 @@ def read_liberty(path):
 
 def compile_function(text):
     """A Liberty function as a Python expression over the pin names."""
+    return compile(function_expression(text), text, "eval")
+
+
+def function_expression(text):
+    """A Liberty function as the text of a Python expression over v['PIN']."""
     tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!&|^+*()']", text)
     out = []
     previous = None
@@ -122,7 +143,7 @@ def compile_function(text):
         else:
             out.append(f"v['{token}']")
         previous = token
-    return compile(" ".join(out) or "0", text, "eval")
+    return " ".join(out) or "0"
 
 
 # -------------------------------------------------------------------
@@ -290,6 +311,20 @@ def random_word(name):
     return block[0] | block[1] << BLOCK | sparse << 2 * BLOCK | dense << 3 * BLOCK
 
 
+def start_word(name):
+    """The random word of a start point, with its bit of each added pattern
+    (drawn from its name where the pattern does not give it)."""
+    word = random_word(name)
+    for index, pattern in enumerate(EXTRA_PATTERNS):
+        if name in pattern:
+            bit = pattern[name]
+        else:
+            bit = hashlib.sha256(f"{name}/extra/{index}".encode()).digest()[0] & 1
+        if bit:
+            word |= 1 << (WIDTH + index)
+    return word
+
+
 class Model:
     """Drivers, start points and signatures of one netlist."""
 
@@ -349,7 +384,7 @@ class Model:
                 self.fresh[current] = False
             elif current in self.start:
                 name, polarity = self.start[current]
-                word = random_word(name)
+                word = start_word(name)
                 self.signature[current] = word if polarity == "P" else word ^ MASK
                 self.fresh[current] = name in self.new_names
             elif current in self.netlist.assigns:
@@ -379,6 +414,153 @@ class Model:
                 self.fresh[current] = False
             stack.pop()
         return self.signature[net]
+
+
+# -------------------------------------------------------------------
+# Proof of each reuse
+# -------------------------------------------------------------------
+
+
+def smt_term(node, inputs):
+    """SMT-LIB text of a parsed function expression; inputs maps pin to term."""
+    if isinstance(node, ast.Expression):
+        return smt_term(node.body, inputs)
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(node.op))
+        if operator is None:
+            raise ValueError(f"operator {ast.dump(node.op)} in a cell function")
+        return f"({operator} {smt_term(node.left, inputs)} {smt_term(node.right, inputs)})"
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return f"(not {smt_term(node.operand, inputs)})"
+    if isinstance(node, ast.Subscript):
+        return inputs[node.slice.value]
+    if isinstance(node, ast.Name) and node.id == "MASK":
+        return "true"
+    if isinstance(node, ast.Constant) and node.value == 0:
+        return "false"
+    raise ValueError(f"unexpected term {ast.dump(node)} in a cell function")
+
+
+class Prover:
+    """Proves with z3 that a net of the patched netlist equals a net of the
+    base (or its complement, or a constant) as functions of the start
+    points, which both netlists share by name. Random signatures only
+    propose a reuse; a reuse that is not proven (different, or no answer
+    within the time limit) is refused and the cone is copied instead."""
+
+    def __init__(self, base, patched, timeout_ms):
+        self.models = {"b": base, "p": patched}
+        self.timeout_ms = timeout_ms
+        self.ids = {}            # (tag, net) or start name: symbol
+        self.parsed = {}         # master/pin: parsed expression
+        self.proven = 0
+        self.refused = 0
+        self.undecided = 0
+        self.log = []
+        self.counterexamples = []
+        self.starts = {}         # symbol: start point name
+
+    def symbol(self, key):
+        if key not in self.ids:
+            self.ids[key] = f"n{len(self.ids)}"
+        return self.ids[key]
+
+    def term(self, tag, net, lines, defined):
+        """Term of a net; its cone's definitions are appended to lines."""
+        model = self.models[tag]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (tag, current)
+            if key in defined:
+                stack.pop()
+                continue
+            if current == "1'b0":
+                defined[key] = "false"
+            elif current == "1'b1":
+                defined[key] = "true"
+            elif current in model.start:
+                name, polarity = model.start[current]
+                variable = self.symbol(("start", name))
+                self.starts[variable] = name
+                if variable not in defined.setdefault("#declared", set()):
+                    lines.append(f"(declare-const {variable} Bool)")
+                    defined["#declared"].add(variable)
+                defined[key] = variable if polarity == "P" else f"(not {variable})"
+            elif current in model.netlist.assigns:
+                source = model.netlist.assigns[current]
+                if (tag, source) not in defined:
+                    stack.append(source)
+                    continue
+                defined[key] = defined[(tag, source)]
+            elif current in model.driver:
+                instance, pin = model.driver[current]
+                master, pins = model.netlist.cells[instance]
+                cell = model.library[master]
+                missing = [pins[name] for name in cell["inputs"] if name in pins and (tag, pins[name]) not in defined]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                inputs = {name: defined[(tag, pins[name])] if name in pins else "false" for name in cell["inputs"]}
+                parsed = self.parsed.get((master, pin))
+                if parsed is None:
+                    parsed = ast.parse(function_expression(cell["outputs"][pin]), mode="eval")
+                    self.parsed[(master, pin)] = parsed
+                variable = self.symbol(key)
+                lines.append(f"(define-fun {variable} () Bool {smt_term(parsed, inputs)})")
+                defined[key] = variable
+            else:
+                defined[key] = "false"
+            stack.pop()
+        return defined[(tag, net)]
+
+    def equal(self, patched_net, other, what):
+        """True if patched_net equals other: ("net", base net), ("inverted",
+        base net) or ("tie", "0"/"1"), proven by z3."""
+        lines = [f"(set-option :timeout {self.timeout_ms})"]
+        defined = {}
+        left = self.term("p", patched_net, lines, defined)
+        kind, value = other
+        if kind == "tie":
+            right = "true" if value == "1" else "false"
+        elif kind in ("and", "or"):
+            base_net, patched_net_h, inverted = value
+            term_h = self.term("p", patched_net_h, lines, defined)
+            if inverted:
+                term_h = f"(not {term_h})"
+            right = f"({kind} {self.term('b', base_net, lines, defined)} {term_h})"
+        else:
+            right = self.term("b", value, lines, defined)
+            if kind == "inverted":
+                right = f"(not {right})"
+        lines.append(f"(assert (not (= {left} {right})))")
+        lines.append("(check-sat)")
+        variables = sorted(defined.get("#declared", ()))
+        if variables:
+            lines.append(f"(get-value ({' '.join(variables)}))")
+        try:
+            result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n", text=True,
+                                    capture_output=True, timeout=self.timeout_ms / 1000 + 60)
+        except FileNotFoundError:
+            sys.exit("eco_patch: z3 is not installed, so no reuse can be proven")
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        else:
+            output = result.stdout.strip().splitlines()
+            answer = output[0].strip() if output else "error: " + result.stderr.strip()[:200]
+            if answer == "sat":
+                values = re.findall(r"\((n\d+) (true|false)\)", result.stdout)
+                if not values and variables:
+                    answer = "sat without a model"
+                self.counterexamples.append({self.starts[name]: value == "true" for name, value in values})
+        if answer == "unsat":
+            self.proven += 1
+        elif answer == "sat":
+            self.refused += 1
+        else:
+            self.undecided += 1
+        self.log.append(f"{'proven' if answer == 'unsat' else 'refused'} {what} {patched_net} = {kind} {value}: z3 {answer}")
+        return answer == "unsat"
 
 
 # -------------------------------------------------------------------
@@ -434,7 +616,9 @@ def sinks(model):
 
 
 class Patch:
-    def __init__(self, base, patched, layout, prefix):
+    def __init__(self, base, patched, layout, prefix, prover, candidates):
+        self.prover = prover
+        self.candidates = candidates
         self.base = base
         self.patched = patched
         self.layout = layout     # netlist of the routed database
@@ -444,13 +628,14 @@ class Patch:
         self.cells = 0
         self.reused = 0
         self.inverted = 0
+        self.rectified = 0
         self.layout_nets = self.driven_nets(layout)
         self.by_signature = {}
         for net in list(base.signature):
             word = base.signature[net]
             if word in (0, MASK) or net not in self.layout_nets:
                 continue
-            self.by_signature.setdefault(word, net)
+            self.by_signature.setdefault(word, []).append(net)
 
     @staticmethod
     def driven_nets(netlist):
@@ -499,16 +684,24 @@ class Patch:
             word = model.value(net)
             if model.fresh[net]:
                 word = None
-            if word == 0:
+            reference = None
+            if word == 0 and self.prover.equal(net, ("tie", "0"), "constant"):
                 reference = ("tie", "0")
-            elif word == MASK:
+            elif word == MASK and self.prover.equal(net, ("tie", "1"), "constant"):
                 reference = ("tie", "1")
-            elif word is not None and word in self.by_signature:
-                reference = ("net", self.by_signature[word])
-                self.reused += 1
-            elif word is not None and (word ^ MASK) in self.by_signature:
-                reference = ("inverted", self.by_signature[word ^ MASK])
-                self.inverted += 1
+            elif word is not None:
+                for candidate in self.by_signature.get(word, [])[:self.candidates]:
+                    if self.prover.equal(net, ("net", candidate), "reuse"):
+                        reference = ("net", candidate)
+                        self.reused += 1
+                        break
+                for candidate in self.by_signature.get(word ^ MASK, [])[:self.candidates]:
+                    if reference is None and self.prover.equal(net, ("inverted", candidate), "reuse"):
+                        reference = ("inverted", candidate)
+                        self.inverted += 1
+                        break
+            if reference is not None:
+                pass
             elif net in model.driver:
                 instance, pin = model.driver[net]
                 master, pins = model.netlist.cells[instance]
@@ -531,6 +724,87 @@ class Patch:
         return reference
 
 
+# Cells of a rectification: the base's input net F and a term h of the
+# patched netlist; (master, pin of F, pin of h, output pin)
+RECTIFY_CELLS = {
+    ("and", False): (PREFIX + "and2_1", "A", "B", "X"),
+    ("and", True): (PREFIX + "and2b_1", "B", "A_N", "X"),
+    ("or", False): (PREFIX + "or2_1", "A", "B", "X"),
+    ("or", True): (PREFIX + "or2b_1", "A", "B_N", "X"),
+}
+
+
+def cone_nets(model, net, limit):
+    """Nets of the cone of a net of a model, start points included, up to
+    limit nets."""
+    seen = set()
+    stack = [net]
+    while stack and len(seen) < limit:
+        current = stack.pop()
+        if current in seen or current in ("1'b0", "1'b1"):
+            continue
+        seen.add(current)
+        if current in model.start:
+            continue
+        if current in model.netlist.assigns:
+            stack.append(model.netlist.assigns[current])
+        elif current in model.driver:
+            instance, pin = model.driver[current]
+            master, pins = model.netlist.cells[instance]
+            stack.extend(pins[name] for name in model.library[master]["inputs"] if name in pins)
+    return seen
+
+
+def rectify(patch, point, layout_instance, pin):
+    """A changed input whose new function G is the base's function F with
+    one more term, G = F & h or G = F | h (h or its complement a net of
+    the patched netlist), keeps its base cone: one gate joins the input's
+    present net and h. The term with the smallest cone is tried first and
+    each is proven with z3. Returns the reference of the gate's output, or
+    None."""
+    base, patched = patch.base, patch.patched
+    g_net = patch.patched_sinks[point]
+    f_net = patch.base_sinks[point]
+    g = patched.value(g_net)
+    f = base.value(f_net)
+    if g in (0, MASK) or f in (0, MASK):
+        return None
+    # G = F & h needs G within F; G = F | h needs F within G
+    forms = []
+    if g & ~f & MASK == 0:
+        forms.append("and")
+    if f & ~g & MASK == 0:
+        forms.append("or")
+    if not forms:
+        return None
+    candidates = []
+    for net in cone_nets(patched, g_net, patch.rectify_limit):
+        h = patched.value(net)
+        if h == g or net == g_net:
+            continue
+        for form in forms:
+            for inverted in (False, True):
+                word = h ^ MASK if inverted else h
+                if (form == "and" and f & word == g) or (form == "or" and (f | word) & MASK == g):
+                    size = len(cone_nets(patched, net, patch.rectify_limit))
+                    # Where the patterns cannot tell G from F, the term must
+                    # read a new register: such terms go first.
+                    order = 0 if g != f or patched.fresh.get(net) else 1
+                    candidates.append((order, size, net, form, inverted))
+    for order, size, net, form, inverted in sorted(candidates)[:2 * patch.candidates]:
+        if patch.prover.equal(g_net, (form, (f_net, net, inverted)), f"rectify {point[1]} {point[2]}"):
+            master, f_pin, h_pin, out_pin = RECTIFY_CELLS[(form, inverted)]
+            name = f"{patch.prefix}_{patch.cells}"
+            patch.cells += 1
+            patch.rectified += 1
+            patch.emit("eco_cell", name, master)
+            patch.emit("eco_connect", name, f_pin, "input", layout_instance, pin)
+            patch.emit("eco_connect", name, h_pin, *patch.resolve(net))
+            patch.emit("eco_output", name, out_pin, f"{name}_{out_pin}")
+            return ("new", f"{name}_{out_pin}")
+    return None
+
+
 def tcl_word(word):
     text = str(word)
     if re.fullmatch(r"[\w.:/$\[\]-]+", text) and "[" not in text and "$" not in text:
@@ -548,6 +822,11 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True, help="Tcl patch for flow/eco.tcl")
     parser.add_argument("--summary", required=True, help="text summary")
+    parser.add_argument("--timeout", type=int, default=60, help="seconds for each proof of a reuse")
+    parser.add_argument("--candidates", type=int, default=4, help="base nets tried for each signature")
+    parser.add_argument("--rectify", type=int, default=1, help="1: try one gate on a changed input's present net")
+    parser.add_argument("--rectify-limit", type=int, default=20000, help="nets of a cone searched for the term")
+    parser.add_argument("--rounds", type=int, default=6, help="rounds of counterexample patterns")
     args = parser.parse_args()
 
     library = {}
@@ -568,19 +847,12 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"eco_patch: {error}")
 
-    # Every net of the base is given a signature, so the patch can reuse it.
-    for net in list(base.driver) + list(base.start):
-        base.value(net)
-
     base_sinks = sinks(base)
     patched_sinks = sinks(patched)
     layout_registers = {}
     for instance, (master, pins) in layout.cells.items():
         if register_key(instance) in base.registers and "CLK" in pins:
             layout_registers[register_key(instance)] = instance
-
-    # Changed points
-    changed = []
     new_registers = {}
     for key in sorted(patched.registers):
         if key not in base.registers:
@@ -589,14 +861,6 @@ def main():
     if removed:
         sys.exit(f"eco_patch: registers removed by the patch are not handled: {removed[:5]}")
     patched.new_names = {f"reg:{key}" for key in new_registers}
-    for point, net in sorted(patched_sinks.items()):
-        kind, key, pin = point
-        if kind == "reg" and key in new_registers:
-            continue
-        if point not in base_sinks:
-            sys.exit(f"eco_patch: {kind} {key} {pin} is new and not a register")
-        if patched.value(net) != base.value(base_sinks[point]) or patched.fresh[net]:
-            changed.append(point)
     for key in sorted(patched.registers):
         if key in base.registers:
             before = clock_source(base, base.registers[key])
@@ -611,46 +875,97 @@ def main():
         if missing:
             sys.exit(f"eco_patch: register {key} is not in the layout")
 
-    patch = Patch(base, patched, layout, args.prefix)
-    patch.layout_registers = layout_registers
-    patch.new_registers = new_registers
+    # Rounds: each refused proof gives a counterexample, which is added to
+    # the patterns, so that the next round's signatures tell that pair
+    # apart and propose better candidates (a rare condition then finds
+    # its base net instead of a tie). The last round's patch is written.
+    rounds = []
+    prover = Prover(base, patched, args.timeout * 1000)
+    for round_index in range(args.rounds):
+        for model in (base, patched):
+            model.signature.clear()
+            model.fresh.clear()
+        # Every net of the base is given a signature, so the patch can reuse it.
+        for net in list(base.driver) + list(base.start):
+            base.value(net)
 
-    # New registers first, so cones can refer to their outputs.
-    for key, name in new_registers.items():
-        instance = patched.registers[key]
-        master, pins = patched.netlist.cells[instance]
-        patch.emit("eco_register", instance, master, clock_source(patched, instance))
-        for pin in library[master]["outputs"]:
-            if pin in pins:
-                patch.emit("eco_output", instance, pin, f"{args.prefix}_{name}_{pin}")
-    for key, name in new_registers.items():
-        instance = patched.registers[key]
-        master, pins = patched.netlist.cells[instance]
-        for pin in REGISTER_INPUTS:
-            if pin in pins:
-                patch.emit("eco_connect", instance, pin, *patch.resolve(pins[pin]))
+        changed = []
+        for point, net in sorted(patched_sinks.items()):
+            kind, key, pin = point
+            if kind == "reg" and key in new_registers:
+                continue
+            if point not in base_sinks:
+                sys.exit(f"eco_patch: {kind} {key} {pin} is new and not a register")
+            if patched.value(net) != base.value(base_sinks[point]) or patched.fresh[net]:
+                changed.append(point)
 
-    # Changed inputs of existing registers, gates and macros
-    for kind, key, pin in changed:
-        net = patched_sinks[(kind, key, pin)]
-        if kind == "reg":
-            patch.emit("eco_reconnect", layout_registers[key], pin, *patch.resolve(net))
-        elif kind in ("gate", "macro"):
-            patch.emit("eco_reconnect", key, pin, *patch.resolve(net))
-        else:
-            sys.exit(f"eco_patch: output port {key} changes, which is not handled")
+        prover.proven = prover.refused = prover.undecided = 0
+        prover.log = []
+        prover.counterexamples = []
+        patch = Patch(base, patched, layout, args.prefix, prover, args.candidates)
+        patch.layout_registers = layout_registers
+        patch.new_registers = new_registers
+
+        # New registers first, so cones can refer to their outputs.
+        for key, name in new_registers.items():
+            instance = patched.registers[key]
+            master, pins = patched.netlist.cells[instance]
+            patch.emit("eco_register", instance, master, clock_source(patched, instance))
+            for pin in library[master]["outputs"]:
+                if pin in pins:
+                    patch.emit("eco_output", instance, pin, f"{args.prefix}_{name}_{pin}")
+        for key, name in new_registers.items():
+            instance = patched.registers[key]
+            master, pins = patched.netlist.cells[instance]
+            for pin in REGISTER_INPUTS:
+                if pin in pins:
+                    patch.emit("eco_connect", instance, pin, *patch.resolve(pins[pin]))
+
+        # Changed inputs of existing registers, gates and macros: one gate on
+        # the present net where the new function allows it, else the cone
+        patch.base_sinks = base_sinks
+        patch.patched_sinks = patched_sinks
+        patch.rectify_limit = args.rectify_limit
+        for kind, key, pin in changed:
+            net = patched_sinks[(kind, key, pin)]
+            if kind == "reg":
+                instance = layout_registers[key]
+            elif kind in ("gate", "macro"):
+                instance = key
+            else:
+                sys.exit(f"eco_patch: output port {key} changes, which is not handled")
+            reference = rectify(patch, (kind, key, pin), instance, pin) if args.rectify else None
+            if reference is None:
+                reference = patch.resolve(net)
+            patch.emit("eco_reconnect", instance, pin, *reference)
+
+        rounds.append(f"round {round_index + 1}: {len(EXTRA_PATTERNS)} added patterns, {len(changed)} changed inputs, "
+                      f"{patch.cells} copied cells, {prover.proven} proven, {prover.refused} refused as different, "
+                      f"{prover.undecided} undecided")
+        print(f"eco_patch: {rounds[-1]}", flush=True)
+        fresh_patterns = [pattern for pattern in prover.counterexamples if pattern]
+        if not fresh_patterns or round_index == args.rounds - 1:
+            break
+        set_patterns(fresh_patterns)
 
     with open(args.out, "w") as script:
         script.write(f"# Generated by scripts/eco_patch.py from {args.base}, {args.patched} and {args.layout}\n")
         script.write("\n".join(patch.lines) + "\n")
 
     with open(args.summary, "w") as summary:
-        summary.write(f"eco_patch: {len(changed)} changed inputs, {len(new_registers)} new registers, "
-                      f"{patch.cells} copied cells, {patch.reused} nets reused, {patch.inverted} taken inverted\n")
+        summary.write(f"eco_patch: {len(changed)} changed inputs ({patch.rectified} by one gate on the present net), "
+                      f"{len(new_registers)} new registers, "
+                      f"{patch.cells} copied cells, {patch.reused} nets reused, {patch.inverted} taken inverted; "
+                      f"proofs: {prover.proven} proven, {prover.refused} refused as different, "
+                      f"{prover.undecided} refused undecided\n")
         for kind, key, pin in changed:
             summary.write(f"changed {kind} {key} {pin}\n")
         for key, name in new_registers.items():
             summary.write(f"new register {key} as {args.prefix}_{name}\n")
+        for line in rounds:
+            summary.write(line + "\n")
+        for line in prover.log:
+            summary.write(line + "\n")
     with open(args.summary) as summary:
         print(summary.readline().rstrip())
 

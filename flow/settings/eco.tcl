@@ -35,3 +35,12 @@ set eco_channel     40
 # Setup margin of the repair on extracted routes. Sign-off's timer read
 # long paths up to 0.14 ns slower than the flow's, so a little is kept.
 set eco_routed_margin 0.05
+
+# New flops a clock leaf may take, and the pins it may reach with them.
+# The base's leaves hold up to 30 sinks, each buffer sized by the tree
+# for its own load; ECO 1 joined 18 new flops to one leaf of 16 by
+# nearness alone, and that leaf's slew at tt rose to 206.6 ps against
+# 150, about 6 ps a pin. Four more pins stay within some 25 ps of the
+# leaf's base slew.
+set eco_leaf_new    4
+set eco_leaf_sinks  24
