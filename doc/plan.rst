@@ -713,7 +713,13 @@ base. Equal patterns only propose a reuse: each reused net, complement
 and constant tie is proven equal by z3 as a function of the shared start
 points before it is taken, and one that is not proven (different, or no
 answer within 60 s) is refused, so that its cell is copied and the copy
-goes on below it. Random patterns alone had taken wide decodes for
+goes on below it. The counterexample of each refused proof is added to
+the patterns, and the patch is found again, until a round refuses
+nothing (at most six rounds): a rare condition, such as a decode of a
+packet field that random patterns never meet, then finds its base net
+instead of a copy of its cone. A changed input whose new function is its
+base function with one more AND or OR term is given one gate on its
+present net where z3 proves the form. Random patterns alone had taken wide decodes for
 constants and an ``or3`` for the complement of a stream's commit
 acceptance in ECO 2, and its netlist failed the workload (section 5 of
 the ECO trial record). Which register inputs changed is still decided by
@@ -730,8 +736,11 @@ the 60 um gaps between SRAMs, which are blocked on met1 to met4 on both
 sides, goes to the nearer open end of the gap. An input that reads a
 buffered base net (a reset or a select) is moved to the tree's nearest
 net. A new flop joins the clock leaf of the nearest flop of its own clock
-root (the ``clk`` port or the RTL's clock gate) and enters that flop's
-scan chain just ahead of it. The patch's cells are sized and buffered on
+root (the ``clk`` port or the RTL's clock gate) whose leaf has taken
+fewer than four new flops and has fewer than 24 pins, starts beside that
+flop and enters its scan chain just ahead of it. Joined by nearness
+alone, ECO 1 put 18 of its 23 new flops on one leaf of 16 pins, and that
+leaf's slew at tt reached 206.6 ps against the limit of 150 ps. The patch's cells are sized and buffered on
 placed wires with every base cell and net held, and again on extracted
 wires after routing. Both repairs only size and buffer the patch: they
 move no cell, copy no gate, rebuild no logic and leave the clock tree

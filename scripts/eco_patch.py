@@ -36,6 +36,7 @@ MASK = (1 << WIDTH) - 1
 # Patterns added from the counterexamples of refused proofs: each a dict
 # of start point name to value, one bit each above the random ones
 EXTRA_PATTERNS = []
+DEBUG = False
 
 
 def set_patterns(extra):
@@ -523,6 +524,10 @@ class Prover:
         kind, value = other
         if kind == "tie":
             right = "true" if value == "1" else "false"
+        elif kind == "mux":
+            base_net, select_net, data_net = value
+            right = (f"(ite {self.term('p', select_net, lines, defined)} {self.term('p', data_net, lines, defined)} "
+                     f"{self.term('b', base_net, lines, defined)})")
         elif kind in ("and", "or"):
             base_net, patched_net_h, inverted = value
             term_h = self.term("p", patched_net_h, lines, defined)
@@ -805,6 +810,58 @@ def rectify(patch, point, layout_instance, pin):
     return None
 
 
+def rectify_mux(patch, point, layout_instance, pin):
+    """A changed input whose new function G is the base's F except where a
+    select s of the patched netlist holds, G = s ? h : F, keeps its base
+    cone behind one mux2 (a register read multiplexer that gains an
+    address). The narrowest selects and the data with the smallest cones
+    are tried first, and each pair is proven with z3. Returns the mux output's reference,
+    or None."""
+    base, patched = patch.base, patch.patched
+    g_net = patch.patched_sinks[point]
+    f_net = patch.base_sinks[point]
+    g = patched.value(g_net)
+    f = base.value(f_net)
+    differ = (g ^ f) & MASK
+    if differ == 0:
+        return None
+    cone = [net for net in cone_nets(patched, g_net, patch.rectify_limit) if net != g_net]
+    sizes = {}
+
+    def size(net):
+        if net not in sizes:
+            sizes[net] = len(cone_nets(patched, net, patch.rectify_limit))
+        return sizes[net]
+
+    selects = [net for net in cone if differ & ~patched.value(net) & MASK == 0 and patched.value(net) != MASK]
+    # the narrowest select first: the decode of a new address, not the
+    # register's enable
+    selects.sort(key=lambda net: (bin(patched.value(net)).count("1"), size(net), net))
+    if DEBUG:
+        print("rectify_mux", point, "differ", bin(differ).count("1"), "selects", len(selects),
+              [(net, bin(patched.value(net)).count("1"), size(net)) for net in selects[:6]], file=sys.stderr)
+    tried = 0
+    for select in selects[:patch.candidates]:
+        s = patched.value(select)
+        datas = [net for net in cone if (patched.value(net) ^ g) & s & MASK == 0 and net != select]
+        datas.sort(key=lambda net: (size(net), net))
+        if DEBUG:
+            print("  select", select, "datas", len(datas), [(net, size(net)) for net in datas[:8]], file=sys.stderr)
+        for data in datas[:2 * patch.candidates]:
+            tried += 1
+            if patch.prover.equal(g_net, ("mux", (f_net, select, data)), f"rectify {point[1]} {point[2]}"):
+                name = f"{patch.prefix}_{patch.cells}"
+                patch.cells += 1
+                patch.rectified += 1
+                patch.emit("eco_cell", name, PREFIX + "mux2_1")
+                patch.emit("eco_connect", name, "A0", "input", layout_instance, pin)
+                patch.emit("eco_connect", name, "A1", *patch.resolve(data))
+                patch.emit("eco_connect", name, "S", *patch.resolve(select))
+                patch.emit("eco_output", name, "X", f"{name}_X")
+                return ("new", f"{name}_X")
+    return None
+
+
 def tcl_word(word):
     text = str(word)
     if re.fullmatch(r"[\w.:/$\[\]-]+", text) and "[" not in text and "$" not in text:
@@ -934,7 +991,10 @@ def main():
                 instance = key
             else:
                 sys.exit(f"eco_patch: output port {key} changes, which is not handled")
-            reference = rectify(patch, (kind, key, pin), instance, pin) if args.rectify else None
+            reference = None
+            if args.rectify:
+                reference = rectify(patch, (kind, key, pin), instance, pin) \
+                    or rectify_mux(patch, (kind, key, pin), instance, pin)
             if reference is None:
                 reference = patch.resolve(net)
             patch.emit("eco_reconnect", instance, pin, *reference)
