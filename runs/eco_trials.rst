@@ -4,7 +4,7 @@
 .. ===================================================================
 
 =====================================
-Run record: ECO stage trials (T1-T10)
+Run record: ECO stage trials (T1-T13)
 =====================================
 
 1. Setting
@@ -208,3 +208,64 @@ is what decides. The 24 golden registers without a partner are the two
 low bits of each stream's position and the eight low bits of the MCR
 multiplier's ``partial_0``, which synthesis drops as constant in both
 revisions. Neither the job nor the stage was changed for this.
+
+6. Proven reuse and clock leaves (T11-T13)
+==========================================
+
+T11 to T13 ran the ECO stages on the routed base of release attempt 3
+(the release build of ``5221415``; the base's inputs are unchanged
+since), each in a build of its own, with the scripts of the working tree
+between ``cdc87b4`` and ``fc35cf3``. Figures are the ECO stage's log and,
+where named, the timing stage of its final database.
+
+T11. Each net that the patch script takes from the base, each
+complement and each tie is proven with z3 before it is taken; a refused
+one is copied. The z3 proofs refused 124 of 247 candidates of ECO 2 as
+different, among them the ``or3`` that had stood in for the complement of
+a stream's commit acceptance and a number of wide packet decodes that
+the random patterns had taken for constants, so the proof fails where
+the patterns misled the patch. ECO 1's 31 candidates were all proven.
+ECO 2's patch then copied 211 cells (34 before). Its stage added 350
+cells, rerouted 13,646 nets around them, and took about 25 minutes in
+detailed routing; it ended at -0.557 ns after one round on extracted
+routes. The patch was not kept as it stood.
+
+T12. The counterexample of each refused proof is added to the patterns,
+and the patch is found again until a round refuses nothing. ECO 2 took
+three rounds (124 patterns added, then 8 more) and ended at 43 copied
+cells with all 46 reuses proven; ECO 1 took two rounds and kept its 233
+copied cells. At commit ``fc35cf3``, ECO 2's stage added 141 cells and
+moved none, and its timing stage read -0.521 ns at ss (TNS -4.04 ns on 29
+endpoints): the read data bit 3 (-0.52 ns) and the TU_SEEN pulse flops
+through the patch's copies, the update enables of the streams, and base
+endpoints near them (``offset_msb``, ``pending``, the reset recovery of
+``nco_word``, -0.02 ns), likely through the loads that the patch adds to
+the nets it reuses (not traced path by path). This is the
+committed patch: a correct netlist that misses timing, in place of one
+that met more of it and was wrong.
+
+T13. A new flop joins the nearest flop's clock leaf only while that leaf
+has taken fewer than a set number of new flops and has fewer than 24
+pins. With four, ECO 1's 23 flops went to seven leaves of 17 to 20 pins
+(one had taken 18 on a leaf of 16 before); the stage added 776 cells,
+302 of them by the repair on extracted routes (265 in its fourth round),
+moved none and ended at +0.069 ns (+0.065 ns in the timing stage at
+``fc35cf3``). With six, five leaves of 17 to 22 pins took them; the stage
+added 488 cells and stopped at -0.173 ns, its fourth round undone for too
+little gain. Four is the committed setting. A one-gate form on a changed
+input's present net (AND, OR or mux2 with one term of the patched
+netlist) was also tried; for ECO 2's read data bit the only pair proven
+used the register's own enable as select and kept the copy, and the
+narrowest selects found no data term, so neither ECO uses it.
+
+.. table:: ECO trials T11-T13
+
+   ===== ======== ========== ========== ======== ================================
+   Trial Level    Cells      Base cells Setup    Result
+                  added      moved      (ns, ss)
+   ===== ======== ========== ========== ======== ================================
+   T11   ECO 2    350        0          -0.557   proven reuse, 211 copied cells
+   T12   ECO 2    141        0          -0.521   added patterns, 43 copied; kept
+   T13   ECO 1    776        0          +0.065   four flops a leaf; kept
+   T13   ECO 1    488        0          -0.173   six flops a leaf, dropped
+   ===== ======== ========== ========== ======== ================================
