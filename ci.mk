@@ -116,9 +116,9 @@ picture: final
 # make signoff signed off the base and skipped both revisions.
 SIGNOFF_LEVELS = $(DESIGN) $(addprefix $(DESIGN)_,$(ECO_LEVELS))
 
-# Cores of each whole sign-off run, pinned so that runs repeat. Without
-# it the command's DRC ran on two threads and took 38 to 47 minutes of
-# each level's 65 to 77.
+# Cores of each whole sign-off run, pinned so that runs repeat. The
+# command's DRC still runs on two threads whatever this says, and takes
+# 45 to 60 minutes of each level's 65 to 90.
 SIGNOFF_CORES := 12
 
 .PHONY: signoff

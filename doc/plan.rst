@@ -711,7 +711,10 @@ already computes (equal patterns, or their complement through one
 inverter); a net that reads a new register is never taken from the
 base. Equal patterns only propose a reuse: each reused net, complement
 and constant tie is proven equal by z3 as a function of the shared start
-points before it is taken, and one that is not proven (different, or no
+points before it is taken (against the synthesized base netlist, which
+is not enough: the routed base's repair can give a net's name to another
+function, as it did in ECO 2, so the proof must be made against the
+routed netlist), and one that is not proven (different, or no
 answer within 60 s) is refused, so that its cell is copied and the copy
 goes on below it. The counterexample of each refused proof is added to
 the patterns, and the patch is found again, until a round refuses

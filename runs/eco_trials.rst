@@ -241,8 +241,14 @@ through the patch's copies, the update enables of the streams, and base
 endpoints near them (``offset_msb``, ``pending``, the reset recovery of
 ``nco_word``, -0.02 ns), likely through the loads that the patch adds to
 the nets it reuses (not traced path by path). This is the
-committed patch: a correct netlist that misses timing, in place of one
-that met more of it and was wrong.
+committed patch. It is still not correct: the proofs compare the patched
+netlist with the synthesized base netlist, while the patch is applied to
+the routed base, whose repair gave the name ``_050666_`` to another
+function (an ``and2`` remapped to a ``nand2`` and an inverter). Stream
+1's TU_SEEN flop reads that net, and the sign-off of attempt 4 found its
+next state wrong (run record "Release sign-off attempts", section 6). A
+z3 check of all 46 reused nets against the routed netlist found this one
+alone. The proofs must be made against the routed netlist.
 
 T13. A new flop joins the nearest flop's clock leaf only while that leaf
 has taken fewer than a set number of new flops and has fewer than 24

@@ -10,13 +10,15 @@ Run record: release sign-off attempts
 1. Runs
 =======
 
-``make signoff`` was started three times from a clean checkout (empty
+``make signoff`` was started four times from a clean checkout (empty
 build folder, 8 threads pinned in ``tools/tools.mk``), beside the
 repository so that the lock check reads the locked limits. It builds the
 base and both ECO revisions to GDS, then runs the whole sign-off of each
-level one at a time, then the views and the project's own checks. No run
-reached its end within a working session. Attempt 3 signed off the base;
-no ECO revision is signed off, so release 1.0 is not declared.
+level one at a time, then the views and the project's own checks.
+Attempt 3 ended (exit 2) but its list of levels held the base alone;
+attempt 4 was stopped after ECO 1's whole sign-off (section 6). The base
+is signed off in attempts 3 and 4; ECO 1 ends open on its cell goal
+alone; ECO 2's netlist has a functional fault.
 
 .. table:: Release attempts
 
@@ -29,6 +31,8 @@ no ECO revision is signed off, so release 1.0 is not declared.
                       ECO 1 sign-off started                       ECO checks run with --only (section 3)
    3        5221415   base sign-off whole; ECO 1 sign-off whole    base SIGNOFF PASS (section 4)
                       (section 4 gives how far the rest got)
+   4        4c39f23   base and ECO 1 sign-off whole; views and     base SIGNOFF PASS, ECO 1 SIGNOFF OPEN;
+            (f03fb94) own checks of all levels beside it           ECO 2 by --only runs (section 6)
    ======== ========= ============================================ =====================================
 
 2. Attempt 1
@@ -321,3 +325,124 @@ three misses:
   runs, so CI printed PASS for checks that did not run, in this attempt's
   CI and before. Each revision now has rules of its own, and the bench
   checks of both were seen to run and pass.
+
+6. Attempt 4
+============
+
+Three changes since attempt 3 reach the ECO levels, none the base (run
+record "ECO stage trials", section 6). The patch script proves every net
+that it reuses and every tie with z3, adds the counterexamples of the
+refused proofs to its patterns for another round, and tries one gate on
+a changed input's present net; ECO 2's patch is now 43 copied cells, all
+46 reuses proven, where 34 unproven ones had made a netlist that failed
+the workload. The ECO stage joins a new flop to a clock leaf only while
+that leaf has taken fewer than four new flops and has fewer than 24
+pins. ``make signoff`` runs each whole sign-off with ``-j 12``; the
+command's DRC still ran on two threads, so this gained little.
+
+``make signoff`` started at 15:46:55 UTC from a clean checkout of
+``4c39f23`` with an empty build folder. At 16:12, while the base's
+layout stages ran, the checkout was fast-forwarded to ``f03fb94``, which
+changes only ``signoff/pending`` (two rows of ECO 1's clock slew and
+ECO 2's workload that no longer fail) and a run record; no stage reads
+either file, and every stage key stayed the same. The base reached GDS,
+and both ECO stages ended, by 16:38 (51 minutes). The flow's timing
+stage read:
+
+.. table:: Flow figures of attempt 4
+
+   ======== =========== ========== ========== ============ ============ ===========
+   Level    Setup ss    Hold ff    Router     Cells added  Base cells   Cells
+            (ns)        (ns)       DRC        by the ECO   moved        removed
+   ======== =========== ========== ========== ============ ============ ===========
+   Base     +0.163      +0.046     0          n/a          n/a          n/a
+   ECO 1    +0.056      +0.048     0          518          0            0
+   ECO 2    -0.521      +0.045     0          141          0            0
+   ======== =========== ========== ========== ============ ============ ===========
+
+ECO 1's patch script put eight of its 25 changed inputs behind a mux2 on
+their present nets (select: the sum's valid strobe), each proven with
+z3; its stage added 518 cells, 776 in trial T13 without that form.
+
+The base's whole sign-off ran from 16:38 to 18:02 UTC (84 minutes) and ended
+in::
+
+   SIGNOFF PASS gwyniad_avtp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the figures of attempt 3 to the last digit (setup +0.102 ns, hold
++0.038 ns, power 197.3 mW, clock skew 1.100 ns, port skew 0.395 ns, IR
+drop 0.055 %, 78,305 placed cells). Its DRC ran 62 minutes, longer than
+before, since a second sign-off run of the base, started by mistake in
+another checkout at 17:26 by a ``make -pn`` that ran the recipe's
+sub-make lines, competed with it for 34 minutes before it was stopped.
+
+ECO 1's whole sign-off ran from 18:03 UTC and ended in::
+
+   SIGNOFF OPEN gwyniad_avtp_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+It ran to 19:32 UTC (89 minutes, 53 of them the DRC deck on two
+threads). Setup +0.063 ns and hold +0.041 ns, clock slew within the limit
+at every corner (worst leaf 143.9 ps), clock skew 1.077 ns, DRC and LVS
+clean, IR drop 0.055 %, power 197.7 mW, frozen pins, outline and
+placement kept, the netlist equal to its RTL, and every gate-level bench
+run passed. The one open item is the goal on cells added and moved: 531
+added (518 counted by the stage), none moved, against 300, listed in
+``signoff/pending``.
+
+ECO 2's whole sign-off would have ended after the working session, so
+the make call was stopped at 19:33 UTC, just after ECO 1's verdict. ECO 2 was judged instead by one
+``--only`` run of every check but ``lvs`` and ``drc`` on a copy of the
+release build (same commit, same files):
+
+::
+
+   SIGNOFF FAIL gwyniad_avtp_eco2 (not signed off): 24 passed; failed: gatesim, equiv, rtl, slack, record; not run: drc, lvs, rebuilt, levels, faults
+
+* equiv and rtl: 1 of 10,722 registers, ``u_media.g_stream[1].
+  u_stream_ctl.tu_seen``, has a next state that differs from the patched
+  netlist and RTL. Its data is a ``nor2`` of two base nets that the patch
+  script proved against the synthesized base netlist. A z3 check of all
+  46 reused nets against the routed base netlist then found one,
+  ``_050666_``, whose function differs there: the base's repair had
+  remapped its ``and2`` to a ``nand2`` and an inverter and left the name
+  on another net. The proofs must be made against the routed netlist.
+* gatesim: ``final/test=formats`` and ``final/test=loop,tu_hold`` fail
+  on the final netlist, stream 1's STREAM_STATUS reading 0x174b for
+  0x1743 (its TU_SEEN bit), the same fault.
+* slack: setup -0.450 ns on 10 endpoints (``acc_addr[2]`` to
+  ``u_regs.stage_stream_data[3]``), and reset recovery -0.078 ns on 4
+  ``nco_word`` flops of the MCR, whose reset tree took the new flops.
+* record: ``power_mw`` (197.44 mW) was not recorded for ECO 2.
+
+Hold +0.035 ns, clock slew, electrical, frozen, placement, routing,
+antenna, IR drop, power and the RTL bench passed.
+
+The views, pin order, path report and own checks of the make call's
+recipe ran by hand beside it, on that copy of the build, from 18:08 to
+18:43 UTC (``make views``, ``views-check`` and ``pin-order-check`` for
+each level, ``make path-report``, then the own checks in the recipe's
+order, 4 threads):
+
+.. table:: Views and own checks of attempt 4
+
+   ============================== ======== ==========================================
+   Part                           Result   Note
+   ============================== ======== ==========================================
+   views, all three levels        built    LEF, Liberty at ss, tt, ff, SPEF, SDC, GDS
+   views-check, all three levels  PASS     64 port arcs at each corner within 0.02 ns
+   pin-order-check, all levels    PASS     every edge the same as ``doc/pin_order``
+   path-report, base              written  ``runs/worst_paths.rst``, paths unchanged
+   floorplan, floorplan-fault     PASS     every planted fault caught
+   npc, npc-fault                 PASS     0 bad pairs in 593,027 abutments
+   lanes4                         PASS     365 s
+   equiv, base                    PASS     31 s
+   scan-shift, four-state         PASS     base, ECO 1 (10,721 flops), ECO 2
+   netlist-faults, test-*         PASS     each planted fault was found
+   eco1-equiv                     PASS     35 s
+   eco2-equiv                     FAIL     no answer after 1,064 s (listed)
+   ============================== ======== ==========================================
+
+ECO 2's proof was also run in the form of trial E3 (reset named, unset
+registers chosen after it, 2,400 s budget) on ECO 2's netlist as
+rebuilt at ``f03fb94`` in a build of its own (the same patch): no answer, and unlike E3 on the old netlist the search found
+no run in which the two designs part.

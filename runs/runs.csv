@@ -16,3 +16,6 @@ release3_base,8,whole sign-off in make signoff (SIGNOFF PASS; run time is the si
 release3_eco1,8,ECO stage; sign-off --only frozen slack electrical goals (524 added; 0 moved),,784570,4828.16 x 1610.24,,0.062,0.00,0.041,0,,,5221415
 release3_eco2,8,ECO stage; sign-off --only frozen slack electrical goals (104 added; 0 moved; 3 setup endpoints miss),,781064,4828.16 x 1610.24,,-0.381,-0.764,0.036,0,,,5221415
 release3_eco1_whole,8,whole sign-off of ECO 1 rebuilt on the attempt 3 base (SIGNOFF FAIL: clocks; record; goals open),,784570,4828.16 x 1610.24,,0.062,0.00,0.041,0,0,65,e6dd587
+release4_base,8,whole sign-off in make signoff (SIGNOFF PASS; run time is the sign-off's),78305,779780,4828.16 x 1610.24,54.9,0.102,0.00,0.038,0,0,84,f03fb94
+release4_eco1,8,whole sign-off in make signoff (SIGNOFF OPEN: goals; 531 added; 0 moved),78858,784616,4828.16 x 1610.24,,0.063,0.00,0.041,0,0,89,f03fb94
+release4_eco2,8,sign-off --only every check but drc and lvs (SIGNOFF FAIL: equiv; rtl; gatesim; slack; record),78458,781276,4828.16 x 1610.24,,-0.450,,0.035,0,,,f03fb94
