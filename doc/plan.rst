@@ -711,18 +711,31 @@ already computes (equal patterns, or their complement through one
 inverter); a net that reads a new register is never taken from the
 base. Equal patterns only propose a reuse: each reused net, complement
 and constant tie is proven equal by z3 as a function of the shared start
-points before it is taken (against the synthesized base netlist, which
-is not enough: the routed base's repair can give a net's name to another
-function, as it did in ECO 2, so the proof must be made against the
-routed netlist), and one that is not proven (different, or no
+points before it is taken, and one that is not proven (different, or no
 answer within 60 s) is refused, so that its cell is copied and the copy
-goes on below it. The counterexample of each refused proof is added to
+goes on below it. Reuses are taken from, and proven against, the netlist
+written from the routed base database (fill and tap cells, which have no
+pins, left out), not the synthesized base: the routed base's repair can
+keep a net's name on another function, and it did in ECO 2 (an ``and2``
+remapped to a ``nand2`` and an inverter kept the name on the ``nand2``'s
+output, and stream 1's TU_SEEN flop read it). Before any patch, every
+register and SRAM input of the routed netlist is compared with the
+synthesized base under the patterns, and the script stops on any
+difference (seen to stop on a copy of the routed netlist with one
+``nand2`` made a ``nor2``: 15 inputs differ). The counterexample of each refused proof is added to
 the patterns, and the patch is found again, until a round refuses
 nothing (at most six rounds): a rare condition, such as a decode of a
 packet field that random patterns never meet, then finds its base net
-instead of a copy of its cone. A changed input whose new function is its
-base function with one more AND or OR term is given one gate on its
-present net where z3 proves the form. Random patterns alone had taken wide decodes for
+instead of a copy of its cone. A changed input keeps its present net F,
+the base cone's output and usually its latest signal, behind one new
+gate where z3 proves the form: G = F & h or F | h (``and2``, ``or2``, or
+with h complemented), G = F | (s & h) (``a21o``), G = F & !(s & h)
+(``a21boi``), or G = s ? h : F (``mux2``), with s and h nets of the
+patched netlist or their complements, those that the layout already has
+or that are register outputs first. ECO 2's update enables (``update_due
+<= packet_hit && !packet_uncertain`` under the enable) each become one
+``a21boi`` on the base net with the enable and the new flop, and its read
+data bit 3 one ``a21o`` with the bus's valid and the new status term. Random patterns alone had taken wide decodes for
 constants and an ``or3`` for the complement of a stream's commit
 acceptance in ECO 2, and its netlist failed the workload (section 5 of
 the ECO trial record). Which register inputs changed is still decided by
@@ -733,12 +746,21 @@ is the proof of the whole revision.
 -----------
 
 The stage locks every base cell, so that only new cells are legalized.
-New logic cells start at the mean place of the drivers of their inputs
-and the loads of their outputs. A cell whose first place falls in one of
+New logic cells start at the weighted mean place of the drivers of their
+inputs and the loads of their outputs, a base net's pins weighing four
+times those of a net of the patch alone: a base cone's arrival is late,
+a new register's output leaves at the clock edge. With equal weights,
+ECO 2's update enable gates sat 200 to 300 um from their registers,
+pulled by the new flops beside the parser. A cell whose first place falls in one of
 the 60 um gaps between SRAMs, which are blocked on met1 to met4 on both
-sides, goes to the nearer open end of the gap. An input that reads a
+sides, goes to the nearer open end of the gap. A gate on a changed
+input's present net starts at that input's register, where the present
+net's driver already sits. An input that reads a
 buffered base net (a reset or a select) is moved to the tree's nearest
-net. A new flop joins the clock leaf of the nearest flop of its own clock
+net. A base net whose new loads lie more than 40 um from its driver is
+then read through a buffer of its own placed beside the driver, so that
+the base net gains one pin and a short wire and the base paths through it
+keep their timing; the patch's own wire hangs on the new buffer. A new flop joins the clock leaf of the nearest flop of its own clock
 root (the ``clk`` port or the RTL's clock gate) whose leaf has taken
 fewer than four new flops and has fewer than 24 pins, starts beside that
 flop and enters its scan chain just ahead of it. Joined by nearness

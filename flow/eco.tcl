@@ -201,12 +201,21 @@ proc eco_output {name pin net_name} {
     [[find_inst $name] findITerm $pin] connect $net
 }
 
+# A gate on a changed input's present net (kind "input") is anchored at
+# that input's cell, and its present-net pin is never isolated.
+set anchors [dict create]
+set present_inputs [dict create]
 proc eco_connect {name pin args} {
     set net [eco_net {*}$args]
-    set iterm [[find_inst $name] findITerm $pin]
+    set inst [find_inst $name]
+    set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
     $iterm connect $net
     lappend ::touched_nets [$net getName]
+    if {[lindex $args 0] eq "input"} {
+        dict set ::anchors [$inst getName] [find_inst [lindex $args 1]]
+        dict set ::present_inputs "[$inst getName]/$pin" 1
+    }
 }
 
 proc eco_reconnect {name pin args} {
@@ -289,7 +298,8 @@ puts "eco: [llength $removed] cells removed"
 
 # Each new cell starts at the mean place of the drivers of its inputs and
 # the loads of its outputs, over a few rounds so chains of new cells
-# settle between their ends. The other loads of a base net that a new
+# settle between their ends; a base net weighs eco_base_pull times a net
+# of the patch. The other loads of a base net that a new
 # cell reads do not pull, nor do wide nets (clocks, resets, scan enable).
 set placed_new [dict create]
 proc pin_place {iterm} {
@@ -301,6 +311,11 @@ proc pin_place {iterm} {
 
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_cells {
+        if {[dict exists $anchors [$inst getName]]} {
+            $inst setLocation {*}[[dict get $anchors [$inst getName]] getLocation]
+            dict set placed_new $inst 1
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -318,11 +333,21 @@ for {set round 0} {$round < 8} {incr round} {
                 set box [[lindex [$bterm getBPins] 0] getBBox]
                 lappend places [list [$box xMin] [$box yMin]]
             }
+            # A base net pulls harder than a net of the patch: its cone's
+            # arrival is late, while a new register's output leaves at
+            # the clock edge and a chain of new cells settles anyway.
+            set weight 1
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && ![dict exists $::is_new [[$other getInst] getName]]} {
+                    set weight $::eco_base_pull
+                    break
+                }
+            }
             foreach place $places {
                 if {$place eq {}} { continue }
-                set sum_x [expr {$sum_x + [lindex $place 0]}]
-                set sum_y [expr {$sum_y + [lindex $place 1]}]
-                incr count
+                set sum_x [expr {$sum_x + $weight * [lindex $place 0]}]
+                set sum_y [expr {$sum_y + $weight * [lindex $place 1]}]
+                incr count $weight
             }
         }
         if {$count == 0} { continue }
@@ -581,6 +606,61 @@ foreach line $lines {
     puts $listing [format "%2d %-4s %5d %s %s" $chain $clock $flops $first $last]
 }
 close $listing
+
+# -------------------------------------------------------------------
+# Base nets read through a buffer of their own
+# -------------------------------------------------------------------
+
+# A base net that new cells read far from its driver would carry their
+# wire on the base's own repeaters (buf_2 driving 0.1 pF, 0.9 ns in ECO 2)
+# and slow the base paths through it. Such a net gets one new buffer
+# beside its driver, which drives the new loads alone, so that the base
+# net gains one pin and a short wire. Present nets of anchored gates,
+# nets of the patch and wide nets (resets, selects: taps of their trees
+# above) are left as they are.
+set by_net [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        set pin_name [[$iterm getMTerm] getName]
+        if {[dict exists $present_inputs "[$inst getName]/$pin_name"]} { continue }
+        if {$pin_name in {CLK SCD SCE GATE}} { continue }
+        if {[llength [$net getITerms]] > $eco_wide_net} { continue }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL" || [dict exists $is_new [$driver getName]]} { continue }
+        dict lappend by_net [$net getName] $iterm
+    }
+}
+set reach_dbu [expr {round($eco_isolate_reach * $dbu)}]
+set isolated 0
+dict for {name iterms} $by_net {
+    set net [find_net $name]
+    lassign [driver_place $net] dx dy
+    set far 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach_dbu} { set far 1 }
+    }
+    if {!$far} { continue }
+    set buffer [add_cell $eco_isolation_master "${prefix}_isolation$isolated"]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block "[$buffer getName]_X"]
+    [$buffer findITerm X] connect $out
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    lappend touched_nets $name [$out getName]
+    incr isolated
+}
+puts "eco: $isolated base nets read through a buffer of their own"
 
 # -------------------------------------------------------------------
 # Legal places

@@ -13,17 +13,25 @@ Each net of both netlists gets a signature: the value of its cone under
 1,024 random assignments of the cone's start points (ports, register
 outputs, SRAM outputs, clock-gate outputs), drawn from the start point's
 name, so that a start point has the same value in both netlists. A net of
-the patched netlist whose signature equals that of a net that the routed
-database still has is a candidate for reuse, and a net whose signature
-is constant a candidate for a tie. Signatures only propose: each reuse, complement or tie is proven
-with z3 over the shared start points before it is taken, and one that is
-not proven is refused and its cell copied. The equivalence check of the
+the patched netlist whose signature equals that of a net of the routed
+database is a candidate for reuse, and a net whose signature is constant
+a candidate for a tie. Signatures only propose: each reuse, complement or
+tie is proven with z3 over the shared start points before it is taken,
+and one that is not proven is refused and its cell copied.
+
+Reuses and the present net of a changed input are taken from, and
+proven against, the netlist of the routed database itself (fill and tap
+cells, which have no pins, left out), not the synthesized base: the
+layout's repair and resizing may keep a net's name on another function
+(an and2 remapped to a nand2 and an inverter keeps its name on the
+nand2's output). The synthesized base only tells which inputs change. The equivalence check of the
 patched layout against the patched RTL remains the proof of the whole
 revision."""
 
 import argparse
 import ast
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -36,7 +44,7 @@ MASK = (1 << WIDTH) - 1
 # Patterns added from the counterexamples of refused proofs: each a dict
 # of start point name to value, one bit each above the random ones
 EXTRA_PATTERNS = []
-DEBUG = False
+DEBUG = bool(os.environ.get("ECO_PATCH_DEBUG"))
 
 
 def set_patterns(extra):
@@ -528,6 +536,23 @@ class Prover:
             base_net, select_net, data_net = value
             right = (f"(ite {self.term('p', select_net, lines, defined)} {self.term('p', data_net, lines, defined)} "
                      f"{self.term('b', base_net, lines, defined)})")
+        elif kind in ("a21o", "a21boi"):
+            base_net, literal_s, literal_h = value
+
+            def literal_term(literal):
+                if literal[0] == "or":
+                    return f"(or {literal_term(literal[1])} {literal_term(literal[2])})"
+                net, inverted = literal
+                text = self.term("p", net, lines, defined)
+                return f"(not {text})" if inverted else text
+
+            term_s = literal_term(literal_s)
+            term_h = literal_term(literal_h)
+            term_f = self.term("b", base_net, lines, defined)
+            if kind == "a21o":
+                right = f"(or {term_f} (and {term_s} {term_h}))"
+            else:
+                right = f"(and {term_f} (not (and {term_s} {term_h})))"
         elif kind in ("and", "or"):
             base_net, patched_net_h, inverted = value
             term_h = self.term("p", patched_net_h, lines, defined)
@@ -624,7 +649,7 @@ class Patch:
     def __init__(self, base, patched, layout, prefix, prover, candidates):
         self.prover = prover
         self.candidates = candidates
-        self.base = base
+        self.base = base         # model of the routed database's netlist
         self.patched = patched
         self.layout = layout     # netlist of the routed database
         self.prefix = prefix
@@ -769,7 +794,7 @@ def rectify(patch, point, layout_instance, pin):
     None."""
     base, patched = patch.base, patch.patched
     g_net = patch.patched_sinks[point]
-    f_net = patch.base_sinks[point]
+    f_net = patch.layout_sinks[point]
     g = patched.value(g_net)
     f = base.value(f_net)
     if g in (0, MASK) or f in (0, MASK):
@@ -810,6 +835,145 @@ def rectify(patch, point, layout_instance, pin):
     return None
 
 
+def invert_reference(reference):
+    """The complement of a resolved reference; an inverter is added by
+    flow/eco.tcl where the layout has no complement."""
+    kind = reference[0]
+    if kind == "tie":
+        return ("tie", "0" if reference[1] == "1" else "1")
+    if kind == "net":
+        return ("inverted", reference[1])
+    if kind == "inverted":
+        return ("net", reference[1])
+    if kind == "new":
+        return ("inverted", reference[1])
+    if kind == "output":
+        return ("output", reference[1], reference[2], "N" if reference[3] == "P" else "P")
+    if kind == "port":
+        return ("inverted", reference[1])
+    raise ValueError(f"no complement of {reference}")
+
+
+# Cells of a two-term rectification: G = F | (s & h) or G = F & !(s & h);
+# (master, pin of F, pins of s and h, output pin)
+RECTIFY_PAIR_CELLS = {
+    "a21o": (PREFIX + "a21o_1", "B1", ("A1", "A2"), "X"),
+    "a21boi": (PREFIX + "a21boi_1", "B1_N", ("A1", "A2"), "Y"),
+}
+
+
+def rectify_pair(patch, point, layout_instance, pin):
+    """A changed input whose new function G is the base's F with a term of
+    two literals added or taken away, G = F | (s & h) or G = F & !(s & h),
+    keeps its base cone behind one a21o or a21boi: a register with an
+    enable whose new value holds on a new condition (update_due <= hit &&
+    !packet_uncertain under the enable), or a read bit that gains a
+    field. h may also be the OR of two literals, h = a | b, through one
+    or2 (a read bit whose new field is multiplexed in two halves). The
+    base's F, usually the latest signal, passes one gate. Literals are
+    nets of the patched netlist or their complements; those that the
+    layout already has or that are register outputs go first, then the
+    smallest cones, so that a term which copies the late base read tree
+    loses to one built from decodes and new registers. Each form is
+    proven with z3. Returns the gate output's reference, or None."""
+    base, patched = patch.base, patch.patched
+    g_net = patch.patched_sinks[point]
+    f_net = patch.layout_sinks[point]
+    g = patched.value(g_net)
+    f = base.value(f_net)
+    if g in (0, MASK) or f in (0, MASK) or g == f:
+        return None
+    forms = []
+    if f & ~g & MASK == 0:
+        forms.append(("a21o", g & ~f & MASK, g))              # need, allowed
+    if g & ~f & MASK == 0:
+        forms.append(("a21boi", f & ~g & MASK, ~g & MASK))
+    if not forms:
+        return None
+    cone = [net for net in cone_nets(patched, g_net, patch.rectify_limit) if net != g_net]
+    sizes = {}
+
+    def cost(net, inverted):
+        # a register output or a net that the layout has costs nothing
+        # but its inverter; any other net, its cone
+        if net not in sizes:
+            word = patched.value(net)
+            if net in patched.start or (not patched.fresh.get(net) and
+                                        (word in patch.by_signature or word ^ MASK in patch.by_signature)):
+                sizes[net] = 0
+            else:
+                sizes[net] = len(cone_nets(patched, net, patch.rectify_limit))
+        return sizes[net] + (1 if inverted else 0)
+
+    every = []
+    for net in cone:
+        word = patched.value(net)
+        for inverted in (False, True):
+            value = word ^ MASK if inverted else word
+            if value not in (0, MASK):
+                every.append((cost(net, inverted), net, inverted, value))
+    every.sort(key=lambda item: (item[0], item[1], item[2]))
+
+    def literal_reference(literal):
+        if literal[0] == "or":
+            name = f"{patch.prefix}_{patch.cells}"
+            patch.cells += 1
+            references = [literal_reference(literal[1]), literal_reference(literal[2])]
+            patch.emit("eco_cell", name, PREFIX + "or2_1")
+            patch.emit("eco_connect", name, "A", *references[0])
+            patch.emit("eco_connect", name, "B", *references[1])
+            patch.emit("eco_output", name, "X", f"{name}_X")
+            return ("new", f"{name}_X")
+        net, inverted = literal
+        reference = patch.resolve(net)
+        return invert_reference(reference) if inverted else reference
+
+    for form, need, allowed in forms:
+        literals = [item for item in every if item[3] & need == need][:400]
+        candidates = []
+        for i, (cost_a, net_a, inv_a, word_a) in enumerate(literals):
+            for cost_b, net_b, inv_b, word_b in literals[i + 1:]:
+                if net_a == net_b:
+                    continue
+                both = word_a & word_b
+                if both & need == need and both & ~allowed & MASK == 0:
+                    candidates.append((cost_a + cost_b, (net_a, inv_a), (net_b, inv_b)))
+        # h = a | b under a select s that covers the difference
+        selects = sorted(literals, key=lambda item: (item[0], bin(item[3]).count("1"), item[1], item[2]))[:40]
+        for cost_s, net_s, inv_s, word_s in selects:
+            parts = [item for item in every
+                     if item[1] != net_s and word_s & item[3] & ~allowed & MASK == 0
+                     and word_s & item[3] & need][:200]
+            if DEBUG and parts:
+                print("  select", net_s, inv_s, "parts", len(parts), parts[:3], file=sys.stderr)
+            for i, (cost_a, net_a, inv_a, word_a) in enumerate(parts):
+                for cost_b, net_b, inv_b, word_b in parts[i + 1:]:
+                    if net_b == net_a:
+                        continue
+                    if word_s & (word_a | word_b) & need == need:
+                        candidates.append((cost_s + cost_a + cost_b + 1, (net_s, inv_s),
+                                           ("or", (net_a, inv_a), (net_b, inv_b))))
+        candidates.sort(key=lambda item: (item[0], repr(item[1:])))
+        if DEBUG:
+            print("rectify_pair", point, form, "literals", len(literals), "candidates", len(candidates),
+                  candidates[:4], file=sys.stderr)
+        for total, literal_s, literal_h in candidates[:2 * patch.candidates]:
+            if patch.prover.equal(g_net, (form, (f_net, literal_s, literal_h)),
+                                  f"rectify {point[1]} {point[2]}"):
+                master, f_pin, (s_pin, h_pin), out_pin = RECTIFY_PAIR_CELLS[form]
+                references = [literal_reference(literal_s), literal_reference(literal_h)]
+                name = f"{patch.prefix}_{patch.cells}"
+                patch.cells += 1
+                patch.rectified += 1
+                patch.emit("eco_cell", name, master)
+                patch.emit("eco_connect", name, f_pin, "input", layout_instance, pin)
+                patch.emit("eco_connect", name, s_pin, *references[0])
+                patch.emit("eco_connect", name, h_pin, *references[1])
+                patch.emit("eco_output", name, out_pin, f"{name}_{out_pin}")
+                return ("new", f"{name}_{out_pin}")
+    return None
+
+
 def rectify_mux(patch, point, layout_instance, pin):
     """A changed input whose new function G is the base's F except where a
     select s of the patched netlist holds, G = s ? h : F, keeps its base
@@ -819,7 +983,7 @@ def rectify_mux(patch, point, layout_instance, pin):
     or None."""
     base, patched = patch.base, patch.patched
     g_net = patch.patched_sinks[point]
-    f_net = patch.base_sinks[point]
+    f_net = patch.layout_sinks[point]
     g = patched.value(g_net)
     f = base.value(f_net)
     differ = (g ^ f) & MASK
@@ -881,7 +1045,8 @@ def main():
     parser.add_argument("--summary", required=True, help="text summary")
     parser.add_argument("--timeout", type=int, default=60, help="seconds for each proof of a reuse")
     parser.add_argument("--candidates", type=int, default=4, help="base nets tried for each signature")
-    parser.add_argument("--rectify", type=int, default=1, help="1: try one gate on a changed input's present net")
+    parser.add_argument("--rectify", type=int, default=1,
+                        help="1: try one gate (with one or two more literals, or a mux) on a changed input's present net")
     parser.add_argument("--rectify-limit", type=int, default=20000, help="nets of a cone searched for the term")
     parser.add_argument("--rounds", type=int, default=6, help="rounds of counterexample patterns")
     args = parser.parse_args()
@@ -901,6 +1066,12 @@ def main():
         base = Model(Netlist(args.base), library)
         patched = Model(Netlist(args.patched), library)
         layout = Netlist(args.layout)
+        # Fill and tap cells have no pins and no Liberty function; any
+        # other cell that the libraries lack stops the patch.
+        for instance, (master, pins) in list(layout.cells.items()):
+            if master not in library and not pins:
+                del layout.cells[instance]
+        layout_model = Model(layout, library)
     except (OSError, ValueError) as error:
         sys.exit(f"eco_patch: {error}")
 
@@ -937,14 +1108,27 @@ def main():
     # apart and propose better candidates (a rare condition then finds
     # its base net instead of a tie). The last round's patch is written.
     rounds = []
-    prover = Prover(base, patched, args.timeout * 1000)
+    # Reuses are proven against the layout's netlist
+    prover = Prover(layout_model, patched, args.timeout * 1000)
+    layout_sinks = sinks(layout_model)
     for round_index in range(args.rounds):
-        for model in (base, patched):
+        for model in (base, patched, layout_model):
             model.signature.clear()
             model.fresh.clear()
-        # Every net of the base is given a signature, so the patch can reuse it.
-        for net in list(base.driver) + list(base.start):
-            base.value(net)
+        # Every net of the layout is given a signature, so the patch can reuse it.
+        for net in list(layout_model.driver) + list(layout_model.start):
+            layout_model.value(net)
+        # The layout must compute what the base netlist computes at every
+        # register and SRAM input; a signature that differs is a real
+        # difference, and no patch is made on such a layout.
+        if round_index == 0:
+            differ = [point for point, net in sorted(base_sinks.items())
+                      if point[0] in ("reg", "macro") and point in layout_sinks
+                      and base.value(net) != layout_model.value(layout_sinks[point])]
+            absent = [point for point in base_sinks if point[0] in ("reg", "macro") and point not in layout_sinks]
+            if differ or absent:
+                sys.exit(f"eco_patch: the layout's netlist differs from the base at {len(differ)} inputs "
+                         f"({differ[:3]}) and lacks {len(absent)} ({absent[:3]})")
 
         changed = []
         for point, net in sorted(patched_sinks.items()):
@@ -959,7 +1143,7 @@ def main():
         prover.proven = prover.refused = prover.undecided = 0
         prover.log = []
         prover.counterexamples = []
-        patch = Patch(base, patched, layout, args.prefix, prover, args.candidates)
+        patch = Patch(layout_model, patched, layout, args.prefix, prover, args.candidates)
         patch.layout_registers = layout_registers
         patch.new_registers = new_registers
 
@@ -981,6 +1165,7 @@ def main():
         # Changed inputs of existing registers, gates and macros: one gate on
         # the present net where the new function allows it, else the cone
         patch.base_sinks = base_sinks
+        patch.layout_sinks = layout_sinks
         patch.patched_sinks = patched_sinks
         patch.rectify_limit = args.rectify_limit
         for kind, key, pin in changed:
@@ -994,6 +1179,7 @@ def main():
             reference = None
             if args.rectify:
                 reference = rectify(patch, (kind, key, pin), instance, pin) \
+                    or rectify_pair(patch, (kind, key, pin), instance, pin) \
                     or rectify_mux(patch, (kind, key, pin), instance, pin)
             if reference is None:
                 reference = patch.resolve(net)

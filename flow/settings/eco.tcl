@@ -44,3 +44,18 @@ set eco_routed_margin 0.05
 # leaf's base slew.
 set eco_leaf_new    4
 set eco_leaf_sinks  24
+
+# Weight of a base net's pins in a new cell's first place, against 1 for
+# a net of the patch alone. With equal weights ECO 2's eight update_due
+# gates sat 200 to 300 um west of their registers, pulled by the new
+# packet_uncertain flops beside the parser, and the late base nets that
+# they read (within 0.5 ns of the clock) crossed that distance on the
+# base's buf_2 repeaters: -0.44 ns at the routed stage.
+set eco_base_pull   4
+
+# A base net whose new loads lie farther than this from its driver (um,
+# Manhattan) is read through a buffer of its own beside the driver.
+# ECO 2's patch hung 300 to 420 um of wire on base buf_2 repeaters within
+# 0.5 ns of the clock, and its base endpoints behind them fell to -0.30 ns.
+set eco_isolate_reach    40
+set eco_isolation_master sky130_fd_sc_hd__buf_2
