@@ -311,7 +311,7 @@ proc pin_place {iterm} {
 
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_cells {
-        if {[dict exists $anchors [$inst getName]]} {
+        if {$eco_anchor && [dict exists $anchors [$inst getName]]} {
             $inst setLocation {*}[[dict get $anchors [$inst getName]] getLocation]
             dict set placed_new $inst 1
             continue
@@ -636,8 +636,10 @@ foreach inst $new_cells {
         dict lappend by_net [$net getName] $iterm
     }
 }
-set reach_dbu [expr {round($eco_isolate_reach * $dbu)}]
 set isolated 0
+if {$eco_isolate_reach eq {}} { set by_net [dict create] } else {
+    set reach_dbu [expr {round($eco_isolate_reach * $dbu)}]
+}
 dict for {name iterms} $by_net {
     set net [find_net $name]
     lassign [driver_place $net] dx dy

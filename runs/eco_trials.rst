@@ -275,3 +275,78 @@ narrowest selects found no data term, so neither ECO uses it.
    T13   ECO 1    776        0          +0.065   four flops a leaf; kept
    T13   ECO 1    488        0          -0.173   six flops a leaf, dropped
    ===== ======== ========== ========== ======== ================================
+
+7. Reuse proven against the routed netlist (T14-T16)
+====================================================
+
+T14 to T16 ran the ECO stages on the routed base of release attempt 4
+(base inputs unchanged since attempt 3), in builds of their own, with
+the working tree between ``8f38f67`` and ``3ab2a60``; T16 is
+``3ab2a60``. Figures are the ECO stage's log and the timing stage of its
+final database at ss.
+
+T14. The patch script takes each reuse, complement, tie and present net
+from the netlist written from the routed base, and proves them against
+it. Its check that the routed netlist computes what the synthesized
+base does at every register and SRAM input passed on both revisions,
+and stopped the script on a copy of the routed netlist with one
+``nand2`` made a ``nor2`` (15 inputs differ). ECO 2's patch copied 42
+cells with 45 proven reuses, none of them ``_050666_``; some reuses are
+now the repair's buffered copies of a net. ECO 2's stage added 118 cells
+and ended at -0.609 ns (TNS -3.75 ns): read data bit 3, the eight update
+enables through their copied ``o2bb2ai`` gates, the new TU_SEEN flops
+and base endpoints near them, whose base nets the patch loaded with
+300 to 420 um of wire on ``buf_2`` repeaters (for example
+``rebuffer30471``, 0.955 ns for 0.115 pF). ECO 1's patch copied 232
+cells (233 before); its stage added 558 cells, moved none and ended at
++0.107 ns.
+
+T15. Present-net gates with two literals, G = F | (s & h) (``a21o``) and
+G = F & !(s & h) (``a21boi``), and a base net's pins weighing four times
+a patch net's in a new cell's first place. All eight update enables
+became one ``a21boi`` on the base net with the shared enable and the
+stream's new ``packet_uncertain`` flop. Read data bit 3 took an ``a21o``
+whose h was a copy of the late read tree, and the ``a21boi`` gates sat
+between their register and the enable's far driver: -0.904 ns (TNS
+-5.06 ns), 193 cells added. Not kept as it stood.
+
+T16. As T15, with h also the OR of two literals (none was found for
+bit 3, whose status term is split by the stream select below the
+address decode), each present-net gate starting at its register, and a
+base net whose new loads lie over 40 um from its driver read through a
+buffer of its own beside the driver (41 in ECO 2). ECO 2 added 121
+cells, moved none and ended at -0.610 ns (TNS -3.07 ns, 12 endpoints):
+the update enables and the ``nco_word`` reset recovery now meet; read
+data bit 3 (-0.61 ns, the base read tree's ``a41oi`` at 13.72 ns and
+the copied last gates), the sixteen new TU_SEEN flops (down to -0.35 ns,
+``commit_accept`` from the parser over 300 um through the isolation
+buffer) and one base bit of ``stage_stream_data`` (-0.15 ns, bit 17,
+through base nets re-routed beside the patch) remain short. The repair
+on placed wires read +0.196 ns for the same paths, so the placed-wire
+estimate was about 0.8 ns optimistic here. ECO 1 with the same stage
+isolated 93 base nets, the adder tree's sum bits among them, whose
+buffers sat on its own critical paths: routing began at -1.435 ns, and
+the routed repair took nine rounds and 569 cells to reach +0.160 ns
+(1,077 cells added in all, against 558 in T14).
+
+T17. The weight and the isolation set per revision: ECO 2 keeps T16's
+(built again in another build with six threads: the same 121 cells and
+-0.610 ns), ECO 1 equal weights and no isolation, as in T14, with its
+eight present-net select gates starting at their ``out_sample``
+registers. ECO 1 then added 933 cells (463 in the routed repair) and
+ended at +0.150 ns, so the anchoring is set per revision too, and ECO 1
+keeps T14's stage. T14's ECO 1 had a whole sign-off (section 8).
+
+.. table:: ECO trials T14-T17 (timing stage at ss)
+
+   ===== ======== ========== ========== ======== ================================
+   Trial Level    Cells      Base cells Setup    Result
+                  added      moved      (ns, ss)
+   ===== ======== ========== ========== ======== ================================
+   T14   ECO 2    118        0          -0.609   routed-netlist reuse
+   T14   ECO 1    558        0          +0.107   kept for ECO 1
+   T15   ECO 2    193        0          -0.904   two-literal gates, weights
+   T16   ECO 2    121        0          -0.610   anchored gates, isolation; kept
+   T16   ECO 1    1,077      0          +0.160   isolation on its own paths
+   T17   ECO 1    933        0          +0.150   anchored gates alone, dropped
+   ===== ======== ========== ========== ======== ================================

@@ -51,11 +51,26 @@ set eco_leaf_sinks  24
 # packet_uncertain flops beside the parser, and the late base nets that
 # they read (within 0.5 ns of the clock) crossed that distance on the
 # base's buf_2 repeaters: -0.44 ns at the routed stage.
-set eco_base_pull   4
+#
+# Per revision, as measured (run record "ECO stage trials", section 7):
+# ECO 1's patch reads the adder tree's late sum bits and extends the
+# base's own critical paths, so it keeps equal weights, no isolation
+# buffers and no anchored gates (with all three, its stage added 1,077
+# cells against 558, 569 of them in the routed repair); ECO 2's patch
+# reads late base nets for terms off its own critical paths, and gains.
+set eco_base_pull   [expr {$::env(ECO_PREFIX) eq "eco1" ? 1 : 4}]
 
 # A base net whose new loads lie farther than this from its driver (um,
 # Manhattan) is read through a buffer of its own beside the driver.
 # ECO 2's patch hung 300 to 420 um of wire on base buf_2 repeaters within
 # 0.5 ns of the clock, and its base endpoints behind them fell to -0.30 ns.
-set eco_isolate_reach    40
+# Off ({}) for ECO 1, as above.
+set eco_isolate_reach    [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : 40}]
 set eco_isolation_master sky130_fd_sc_hd__buf_2
+
+# A gate on a changed input's present net starts at that input's register
+# (1), or at the weighted mean of its pins like any new cell (0). ECO 2's
+# update enables met with it; ECO 1's eight select gates, each at its
+# out_sample register, began routing further from timing and its routed
+# repair added 463 cells (933 in all, against 558 without).
+set eco_anchor      [expr {$::env(ECO_PREFIX) eq "eco1" ? 0 : 1}]
