@@ -63,8 +63,8 @@ synthesis at both values of ``LANES``.
          CONV_EN was cleared reached port 0 in             CONV_EN or BUSY is 1, and BUSY is
          the last cycles of a channel's reads,             readable.
          so lanes took an undefined coefficient.
-   DR-9  With truncation only bits 46:23 of the   Serious  The output format stage takes the whole   ECO 1 stage of the         Open: 531
-         51-bit sum were used, so synthesis                sum and flags overflow per channel, so    release run, cells added   added, 0
+   DR-9  With truncation only bits 46:23 of the   Serious  The output format stage takes the whole   ECO 1 whole sign-off at    Open: 572
+         51-bit sum were used, so synthesis                sum and flags overflow per channel, so    ``8c33cac``, cells added   added, 0
          removed the rest. Restoring them for              the upper bits stay live. The flag keeps  and moved                  moved
          ECO 1 came to about 240 cells plus                bits 50:23 live but not 22:0, so ECO 1
          moved cells, at or over 300.                      restores 23 registers and their adder

@@ -350,3 +350,40 @@ keeps T14's stage. T14's ECO 1 had a whole sign-off (section 8).
    T16   ECO 1    1,077      0          +0.160   isolation on its own paths
    T17   ECO 1    933        0          +0.150   anchored gates alone, dropped
    ===== ======== ========== ========== ======== ================================
+
+8. Whole sign-off of both revisions at ``8c33cac``
+==================================================
+
+Each revision's whole sign-off (``signoff run -j 8
+signoff/gwyniad_avtp_ecoN.toml``) ran on a build of its own, one after
+the other, outside a make call, and the project's own netlist checks
+(``make eco1-checks eco2-checks``) ran on a third build.
+
+ECO 1's final layout was built from the working tree of T14, before
+``3ab2a60``; ``8c33cac`` builds the same patch script output and the same
+final DEF byte for byte (MD5 ``7cf04e06...`` for both), so the run stands
+for ``8c33cac``. Sign-off from 22:52 to 00:26 (94 minutes): SIGNOFF OPEN,
+30 checks passed, open on goals alone (``cells_added`` 572 against 300,
+``cells_moved`` 0); setup +0.082 ns at ss, hold +0.041 ns at ff, clock
+skew 1.075 ns, IR drop 0.055 %, 197.7 mW, DRC and LVS clean, equivalence
+and 24 gate-level runs passed.
+
+ECO 2 at ``8c33cac``, from 00:31 to 01:58 (87 minutes): SIGNOFF FAIL, 26 checks
+passed. The three failed checks (equiv, rtl, gatesim) failed only on
+pending rows under which nothing fails any more, the rows of attempt 4's
+TU_SEEN fault (since removed); all their items on the design passed: the
+netlist equals the patched RTL and all 26 gate-level bench runs passed.
+Open: setup -0.555 ns at ss on 12 endpoints
+(``u_regs.stage_stream_data[3]``, the new TU_SEEN flops to -0.19 ns),
+recovery -0.026 ns on four ``nco_word`` reset pins, and the record of
+``power_mw``, which ``signoff run ... --only power,slack --record`` then
+wrote to ``runs/signoff.csv`` (197.45 mW, setup -0.555 ns, hold
++0.033 ns; the same run read slack as above). Goals passed (121 cells added, 0 moved), DRC and LVS
+clean, hold +0.033 ns, clock skew 1.123 ns, 197.4 mW, 78,441 placed
+cells.
+
+Own checks on the same final layouts (the ECO 2 layout rebuilt in the
+third build has the same DEF, MD5 ``3f311fd6...``): ``eco1-equiv`` and
+``eco2-equiv`` equivalent (26 s and 28 s; attempt 4's ECO 2 netlist had
+given no answer in 1,064 s), scan shift through 16 chains and the
+four-state reset check passed for both.

@@ -19,3 +19,5 @@ release3_eco1_whole,8,whole sign-off of ECO 1 rebuilt on the attempt 3 base (SIG
 release4_base,8,whole sign-off in make signoff (SIGNOFF PASS; run time is the sign-off's),78305,779780,4828.16 x 1610.24,54.9,0.102,0.00,0.038,0,0,84,f03fb94
 release4_eco1,8,whole sign-off in make signoff (SIGNOFF OPEN: goals; 531 added; 0 moved),78858,784616,4828.16 x 1610.24,,0.063,0.00,0.041,0,0,89,f03fb94
 release4_eco2,8,sign-off --only every check but drc and lvs (SIGNOFF FAIL: equiv; rtl; gatesim; slack; record),78458,781276,4828.16 x 1610.24,,-0.450,,0.035,0,,,f03fb94
+eco_t14_eco1_whole,8,whole sign-off of ECO 1 (SIGNOFF OPEN: goals; 572 added; 0 moved; DEF identical to 8c33cac's),78886,784507,4828.16 x 1610.24,54.9,0.082,0.00,0.041,0,0,94,8c33cac
+eco_8c33cac_eco2_whole,8,whole sign-off of ECO 2 (SIGNOFF FAIL on three stale pending rows only; open: slack; record; 121 added; 0 moved),78441,781203,4828.16 x 1610.24,,-0.555,-1.752,0.033,0,0,87,8c33cac
