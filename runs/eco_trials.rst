@@ -387,3 +387,8 @@ third build has the same DEF, MD5 ``3f311fd6...``): ``eco1-equiv`` and
 ``eco2-equiv`` equivalent (26 s and 28 s; attempt 4's ECO 2 netlist had
 given no answer in 1,064 s), scan shift through 16 chains and the
 four-state reset check passed for both.
+
+On the third build, ``make views views-check pin-order-check`` for both
+revisions at ``4ac17f7`` (stage inputs as ``8c33cac``): each Liberty
+model's 64 port arcs lie within 0.020 ns of the block's own timing at
+ss, tt and ff, and every edge's pin order is the same as the base's.
