@@ -107,10 +107,14 @@ picture: final
 	klayout -zz -rd def_file=$(B)/final/final.def -rd png_file=doc/layout.png -r scripts/layout_picture.py
 
 # The whole sign-off, outside CI: every stage of the three revisions to
-# GDS, the whole run of the sign-off command on each, one at a time, then
-# the project's own checks of each (floorplan, four-lane bench, netlist
-# checks and their planted faults). Each part runs even when one before
-# it fails; the target fails if any did.
+# GDS, the whole run of the sign-off command on each, one at a time, and
+# beside those runs the views of each level and the project's own checks
+# (floorplan, four-lane bench, netlist checks and their planted faults).
+# The views and checks only read the built layouts and netlists, which
+# "final ecos" has made before either part starts, and write files of
+# their own; no make call runs in the foreground meanwhile. Each part runs
+# even when one before it fails; the target fails if any did, or if the
+# checks wrote no status.
 # ECO_LEVELS comes from eco.mk, which is read after this file, so the list
 # is expanded when the recipe runs: with := it held the base alone, and
 # make signoff signed off the base and skipped both revisions.
@@ -121,23 +125,36 @@ SIGNOFF_LEVELS = $(DESIGN) $(addprefix $(DESIGN)_,$(ECO_LEVELS))
 # 45 to 60 minutes of each level's 65 to 90.
 SIGNOFF_CORES := 12
 
+# Log and status of the views and own checks of make signoff
+SIGNOFF_CHECKS = $(BUILD)/signoff-checks
+
 .PHONY: signoff
 signoff: final ecos
-	@status=0; \
+	@rm -f $(SIGNOFF_CHECKS).log $(SIGNOFF_CHECKS).status; \
+	( status=0; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	      for target in views views-check pin-order-check; do \
+	          $(MAKE) --no-print-directory $$target LEVEL=$(BUILD)/$$level \
+	              || { echo "signoff: $$target of $$level FAIL"; status=1; }; \
+	      done; \
+	  done; \
+	  $(MAKE) --no-print-directory path-report LEVEL=$(B) || { echo "signoff: path-report FAIL"; status=1; }; \
+	  for check in floorplan floorplan-fault npc npc-fault lanes4 equiv scan-shift four-state netlist-faults \
+	               test-views-check test-pin-order-check \
+	               $(foreach level,$(ECO_LEVELS),$(level)-equiv $(level)-scan-shift $(level)-four-state); do \
+	      case " $(CI_CHECKS) " in *" $$check "*) target=ci-$$check ;; *) target=$$check ;; esac; \
+	      $(MAKE) --no-print-directory $$target || { echo "signoff: $$check FAIL"; status=1; }; \
+	  done; \
+	  echo $$status > $(SIGNOFF_CHECKS).status ) > $(SIGNOFF_CHECKS).log 2>&1 & \
+	checks=$$!; \
+	echo "signoff: views and own checks run beside the sign-off, log in $(SIGNOFF_CHECKS).log"; \
+	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml || { echo "signoff: $$level FAIL"; status=1; }; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    for target in views views-check pin-order-check; do \
-	        $(MAKE) --no-print-directory $$target LEVEL=$(BUILD)/$$level \
-	            || { echo "signoff: $$target of $$level FAIL"; status=1; }; \
-	    done; \
-	done; \
-	$(MAKE) --no-print-directory path-report LEVEL=$(B) || { echo "signoff: path-report FAIL"; status=1; }; \
-	for check in floorplan floorplan-fault npc npc-fault lanes4 equiv scan-shift four-state netlist-faults \
-	             test-views-check test-pin-order-check \
-	             $(foreach level,$(ECO_LEVELS),$(level)-equiv $(level)-scan-shift $(level)-four-state); do \
-	    case " $(CI_CHECKS) " in *" $$check "*) target=ci-$$check ;; *) target=$$check ;; esac; \
-	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$check FAIL"; status=1; }; \
-	done; \
+	wait $$checks; \
+	grep '^signoff: ' $(SIGNOFF_CHECKS).log; \
+	checks_status=$$(cat $(SIGNOFF_CHECKS).status 2>/dev/null || echo "no status written"); \
+	if [ "$$checks_status" = 0 ]; then echo "signoff: views and own checks passed"; \
+	else echo "signoff: views and own checks FAIL ($$checks_status)"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "signoff: every part passed"; else echo "signoff: FAIL"; fi; exit $$status
