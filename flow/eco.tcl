@@ -539,6 +539,20 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
+# A leaf that clocks a register of eco_leaf_keep takes no new flop: the
+# reset trees start at those registers, and a leaf's added load delays
+# their clock and slows their output.
+proc kept_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set name [[$iterm getInst] getName]
+        foreach pattern $::eco_leaf_keep {
+            if {[string match $pattern $name]} { return 1 }
+        }
+    }
+    return 0
+}
+
 set chain_added [dict create]
 set leaf_added [dict create]
 foreach entry $new_registers {
@@ -561,6 +575,7 @@ foreach entry $new_registers {
     foreach item [lsort -integer -index 0 $by_distance] {
         set flop [lindex $item 1]
         set leaf [[$flop findITerm CLK] getNet]
+        if {[kept_leaf $leaf]} { continue }
         set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
         if {[leaf_sinks $leaf] < $::eco_leaf_sinks && $added < $::eco_leaf_new} {
             set best $flop
@@ -684,6 +699,95 @@ proc legalize_new {} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 legalize_new
+
+# -------------------------------------------------------------------
+# Places by timing
+# -------------------------------------------------------------------
+
+# The first places weigh a cell's nets alike, whatever their slack, so a
+# gate between a late base net and its register can sit far from both,
+# pulled by an early input: ECO 2's read term for bit 3 of the stream
+# data sat 380 um west of the read multiplexer and its register, drawn by
+# an address bit with 6 ns of slack, and its path crossed that distance
+# twice. Each new logic cell whose worst input misses eco_refine_slack on
+# placed wires goes to the mean place of its critical connections: the
+# drivers of the inputs within eco_critical_window of its worst input
+# slack, and the loads of its output. Its early inputs then cross the
+# distance on their slack. Registers keep the clock leaves that they
+# have joined, isolation buffers stay at their drivers and anchored gates
+# at their registers. The rounds let chains of new cells follow.
+proc pin_slack {inst iterm} {
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return {} }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} { return {} }
+    return $slack
+}
+
+proc critical_place {inst} {
+    set slacks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        set slack [pin_slack $inst $iterm]
+        if {$slack eq {}} { continue }
+        lappend slacks [list $iterm $slack]
+    }
+    if {[llength $slacks] == 0} { return {} }
+    set worst [lindex [lsort -real -index 1 $slacks] 0 1]
+    if {$worst >= $::eco_refine_slack} { return {} }
+    set places {}
+    foreach entry $slacks {
+        lassign $entry iterm slack
+        if {$slack > $worst + $::eco_critical_window} { continue }
+        set place [driver_place [$iterm getNet]]
+        if {$place ne {}} { lappend places $place }
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $::eco_wide_net} { continue }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst && [$other isInputSignal]} {
+                lappend places [[$other getInst] getLocation]
+            }
+        }
+    }
+    if {[llength $places] < 2} { return {} }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+        set sum_x [expr {$sum_x + [lindex $place 0]}]
+        set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    set count [llength $places]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $worst]
+}
+
+if {$eco_refine_slack ne {}} {
+    set refined [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set moves {}
+        foreach inst $new_cells {
+            if {[[$inst getMaster] isSequential]} { continue }
+            if {[string match "${prefix}_isolation*" [$inst getName]]} { continue }
+            if {$eco_anchor && [dict exists $anchors [$inst getName]]} { continue }
+            set place [critical_place $inst]
+            if {$place ne {}} { lappend moves [list $inst {*}$place] }
+        }
+        foreach move $moves {
+            lassign $move inst x y worst
+            $inst setLocation $x $y
+            out_of_channel $inst
+            dict set refined [$inst getName] $worst
+        }
+        puts "eco: timing places, round $round: [llength $moves] cells moved"
+    }
+    puts "eco: [dict size $refined] new cells placed by their critical connections"
+    legalize_new
+}
 
 # The patch's cells come from synthesis with its wire-load guess. They are
 # sized and buffered on placed wires before routing, with every base cell

@@ -74,3 +74,29 @@ set eco_isolation_master sky130_fd_sc_hd__buf_2
 # out_sample register, began routing further from timing and its routed
 # repair added 463 cells (933 in all, against 558 without).
 set eco_anchor      [expr {$::env(ECO_PREFIX) eq "eco1" ? 0 : 1}]
+
+# Percent of area that one percent of the period is worth to the patch's
+# setup repairs. At the repair's default price the routed repair of ECO 2
+# stopped at -0.606 ns after resizing three cells, and left a buf_2 on
+# 109 fF (0.99 ns) and a nand2_1 on 35 fF (0.88 ns) on its paths. The
+# patch is about 120 cells in a core with room, so its area counts for
+# little. Off ({}) for ECO 1, which meets timing and whose count is over
+# its goal.
+set eco_repair_area_weight [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : 30}]
+
+# New logic cells whose worst input slack on placed wires is under this
+# (ns) are placed by their critical connections, and inputs within the
+# window (ns) of the worst count as critical. The placed-wire estimate
+# read ECO 2's read path for bit 3 at +0.42 ns, and its routes at
+# -0.61 ns, so the threshold lies a nanosecond above the target. Off ({})
+# for ECO 1, whose stage is kept as signed off.
+set eco_refine_slack    [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : 1.0}]
+set eco_critical_window 0.3
+
+# Registers whose clock leaf takes no new flop (string match patterns).
+# ECO 2's four new flops on the leaf of the core reset synchronizer made
+# its clock 0.053 ns later and its output 0.021 ns slower, and the reset
+# tree's recovery at the MCR's NCO word fell from +0.102 ns (base) to
+# -0.026 ns at sign-off. Off ({}) for ECO 1, whose stage is kept as signed
+# off.
+set eco_leaf_keep [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : {*_reset_sync.*}}]
