@@ -97,6 +97,9 @@ set eco_critical_window 0.3
 # ECO 2's four new flops on the leaf of the core reset synchronizer made
 # its clock 0.053 ns later and its output 0.021 ns slower, and the reset
 # tree's recovery at the MCR's NCO word fell from +0.102 ns (base) to
-# -0.026 ns at sign-off. Off ({}) for ECO 1, whose stage is kept as signed
-# off.
-set eco_leaf_keep [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : {*_reset_sync.*}}]
+# -0.026 ns at sign-off. Kept off for both revisions: with the
+# synchronizers' leaves kept free ECO 2's recovery in the flow rose from
+# +0.07 to +0.10 ns, but its new flops started beside other leaves and
+# its setup at ss fell from +0.061 to -0.468 ns, on base fill counters
+# and the TU_SEEN flops (ECO stage trials, section 9).
+set eco_leaf_keep {}
