@@ -154,3 +154,13 @@ test-pin-order-check: $(PIN_ORDER)/north.txt
 	    || { echo "test-pin-order-check: FAIL, the moved pin was not shown"; exit 1; }
 	@grep '^pin_order:' $(PIN_FAULT)/check.txt
 	@echo "test-pin-order-check: PASS, the check failed on the moved pin"
+
+# ===================================================================
+# Clock insertion table
+# ===================================================================
+
+# The table of the integration notes, section 9, from the Liberty models
+# of every level's views; it fails if a level has no views.
+.PHONY: clock-insertion
+clock-insertion:
+	python3 scripts/clock_insertion.py $(addprefix $(BUILD)/,$(SIGNOFF_LEVELS))

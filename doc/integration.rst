@@ -460,36 +460,48 @@ estimate.
 
 The chip's clock tree must allow for the delay from each clock pin to the
 block's registers. The figures below are the rising-edge clock tree
-paths of the block's timing models at an ideal transition on the pin,
-without derate. They come from the base layout built from commit
-``a3ccab7`` with changes in the working tree, the layout of the run
-record "Worst paths by unit class", and will be refreshed from the
-release run. The corners are those of section 8.1. The skew is the
-spread inside the block, and the models' setup and hold arcs already
-include it.
+paths of each revision's timing models (``min_clock_tree_path`` and
+``max_clock_tree_path``) at an ideal transition on the pin, without
+derate. They come from the views of release attempt 5 (run record
+"Release sign-off attempts", section 8): the base and ECO 1 built from
+commit ``41b8537``, ECO 2 from ``52af857``. ``make clock-insertion``
+(``scripts/clock_insertion.py``) wrote the table from those models. The
+corners are those of section 8.1. The skew is the spread inside the
+block, and the models' setup and hold arcs already include it.
 
-.. table:: Clock insertion delay of the base layout
+.. table:: Clock insertion delay of the three revisions (generated)
 
-   ======== ====== ============ ============ =========
-   Clock    Corner Minimum (ns) Maximum (ns) Skew (ns)
-   ======== ====== ============ ============ =========
-   ``clk``  ss     4.941        5.773        0.832
-   ``clk``  tt     2.746        3.148        0.402
-   ``clk``  ff     1.832        2.061        0.229
-   ``pclk`` ss     0.507        0.516        0.009
-   ``pclk`` tt     0.293        0.300        0.006
-   ``pclk`` ff     0.208        0.212        0.005
-   ======== ====== ============ ============ =========
+   ================= ======== ====== ============ ============ =========
+   Level             Clock    Corner Minimum (ns) Maximum (ns) Skew (ns)
+   ================= ======== ====== ============ ============ =========
+   gwyniad_avtp      ``clk``  ss     5.029        6.065        1.037
+   gwyniad_avtp      ``clk``  tt     2.767        3.277        0.510
+   gwyniad_avtp      ``clk``  ff     1.844        2.119        0.275
+   gwyniad_avtp      ``pclk`` ss     0.505        0.514        0.010
+   gwyniad_avtp      ``pclk`` tt     0.292        0.298        0.006
+   gwyniad_avtp      ``pclk`` ff     0.207        0.211        0.005
+   gwyniad_avtp_eco1 ``clk``  ss     5.049        6.062        1.013
+   gwyniad_avtp_eco1 ``clk``  tt     2.778        3.274        0.496
+   gwyniad_avtp_eco1 ``clk``  ff     1.850        2.117        0.268
+   gwyniad_avtp_eco1 ``pclk`` ss     0.505        0.514        0.010
+   gwyniad_avtp_eco1 ``pclk`` tt     0.292        0.298        0.006
+   gwyniad_avtp_eco1 ``pclk`` ff     0.207        0.211        0.005
+   gwyniad_avtp_eco2 ``clk``  ss     5.030        6.095        1.065
+   gwyniad_avtp_eco2 ``clk``  tt     2.767        3.293        0.526
+   gwyniad_avtp_eco2 ``clk``  ff     1.844        2.128        0.284
+   gwyniad_avtp_eco2 ``pclk`` ss     0.505        0.514        0.010
+   gwyniad_avtp_eco2 ``pclk`` tt     0.292        0.298        0.006
+   gwyniad_avtp_eco2 ``pclk`` ff     0.207        0.211        0.005
+   ================= ======== ====== ============ ============ =========
 
 The delay grows with the transition at the pin, and the models give it
 as a table over that transition. With the driving cell of the block's
-constraints on the pin, the clock reports of the same final database
-read 5.051 to 5.883 ns for ``clk`` and 0.682 to 0.692 ns for ``pclk`` at
-ss, and 1.872 to 2.100 ns and 0.269 to 0.274 ns at ff. The port budgets
-count from the mean arrival at the block's registers, which those
-reports give as 5.431 ns (``clk``) and 0.686 ns (``pclk``) at ss and
-1.983 ns and 0.271 ns at ff. The reports do not cover tt, and the tt
-figures come from the models alone.
+constraints on the pin, the sign-off's mean clock arrival at the block's
+registers, from which the port budgets count, is 5.673 ns (``clk``) and
+0.703 ns (``pclk``) at ss and 2.081 ns and 0.278 ns at ff for the base,
+and 5.684, 0.703, 2.085 and 0.278 ns for ECO 1 (whole sign-offs of
+release attempt 5). ECO 2's, from its whole sign-off at ``903d47c``,
+are 5.689, 0.703, 2.085 and 0.278 ns.
 
 10. Scan
 ========
