@@ -4,7 +4,7 @@
 .. ===================================================================
 
 =====================================
-Run record: ECO stage trials (T1-T13)
+Run record: ECO stage trials (T1-T21)
 =====================================
 
 1. Setting
@@ -246,7 +246,7 @@ netlist with the synthesized base netlist, while the patch is applied to
 the routed base, whose repair gave the name ``_050666_`` to another
 function (an ``and2`` remapped to a ``nand2`` and an inverter). Stream
 1's TU_SEEN flop reads that net, and the sign-off of attempt 4 found its
-next state wrong (run record "Release sign-off attempts", section 6). A
+next state wrong (run record "Release sign-off attempts", section 7). A
 z3 check of all 46 reused nets against the routed netlist found this one
 alone. The proofs must be made against the routed netlist.
 
@@ -392,3 +392,71 @@ On the third build, ``make views views-check pin-order-check`` for both
 revisions at ``4ac17f7`` (stage inputs as ``8c33cac``): each Liberty
 model's 64 port arcs lie within 0.020 ns of the block's own timing at
 ss, tt and ff, and every edge's pin order is the same as the base's.
+
+9. Critical places and the repair's area price (T18-T21)
+========================================================
+
+T18 to T21 ran ECO 2's stage on the routed base of release attempt 5
+(base inputs unchanged since attempt 3; its routed DEF has the same MD5,
+``ef7668f4...``, in both builds), in a build of their own, while the
+attempt's whole sign-offs ran. Figures are the ECO stage's log and the
+timing stage of its final database at ss. The ECO 2 stage of T16 had
+left two causes visible in its sign-off paths:
+
+* Read data bit 3: the base ``a41oi`` at (950, 691) um and the register
+  at (949, 653) um sit together, but the patch's ``o21ai`` between them
+  was at (571, 639) um, drawn west by its other input, address bit 4
+  (6.2 ns of slack on placed wires), so the late path crossed 380 um
+  twice (1.33 ns of patch cells and repeaters).
+* The routed repair stopped after resizing three cells, pricing further
+  steps at more area than the period that they gained, and left a
+  ``buf_2`` on 109 fF (0.99 ns) and a ``nand2_1`` on 35 fF (0.88 ns) on
+  the TU_SEEN flops' clear path.
+
+T18. The repairs price area lightly for ECO 2 (30 % of area for 1 % of
+the period, against the repair's default of 1.2 %). 125 cells added,
+-0.591 ns (TNS -3.09 ns): a little better.
+
+T19. As T18, and each new logic cell whose worst input slack on placed
+wires is under 1.0 ns goes, over four rounds, to the mean place of its
+critical connections (the drivers of inputs within 0.3 ns of its worst
+input slack, and its output's loads); registers, isolation buffers and
+anchored gates stay. 29 cells moved. The routed repair then took three
+rounds and 168 cells to reach +0.068 ns; the stage added 283 cells,
+moved none, and the timing stage read +0.061 ns setup at ss (TNS 0),
++0.045 ns hold at ff and +0.07 ns recovery on the ``nco_word`` resets.
+Kept.
+
+T20. As T19, and no new flop joins the clock leaf of a reset
+synchronizer: ECO 2's four new flops on the core synchronizer's leaf had
+made its clock 0.053 ns later and its output 0.021 ns slower at
+sign-off. Recovery in the flow rose to +0.10 ns, but the new flops
+started beside other leaves, the routed repair stopped after one round,
+and setup fell to -0.468 ns (TNS -5.89 ns) on base fill counters of
+stream 7 and the TU_SEEN flops; 196 cells added. Dropped (the setting is
+kept, off).
+
+T21. As T20, but each new flop starts where T19 started it (the leaf
+choice without the kept leaves, with counts of its own), so that only
+its clock and scan joins change. Recovery read +0.11 ns, but setup fell
+to -0.413 ns (TNS -5.52 ns) on the same fill counters of stream 7: the
+four flops that the synchronizer's leaf no longer takes load leaves 17
+and 64 instead, which clock base registers of those paths. 115 cells
+added. Dropped; it ran on a working tree that was not committed.
+
+ECO 1's stage is unchanged by these settings (each is off for it): at
+``52af857`` it built the same final DEF, MD5 ``7cf04e06...``, as at
+``41b8537`` and ``8c33cac``.
+
+.. table:: ECO trials T18-T20 (timing stage at ss)
+
+   ===== ======== ========== ========== ======== ================================
+   Trial Level    Cells      Base cells Setup    Result
+                  added      moved      (ns, ss)
+   ===== ======== ========== ========== ======== ================================
+   T18   ECO 2    125        0          -0.591   area priced lightly
+   T19   ECO 2    283        0          +0.061   critical places; kept
+   T20   ECO 2    196        0          -0.468   synchronizer leaves kept free
+   T21   ECO 2    115        0          -0.413   as T20, first places of T19
+   ===== ======== ========== ========== ======== ================================
+

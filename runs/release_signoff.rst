@@ -10,15 +10,18 @@ Run record: release sign-off attempts
 1. Runs
 =======
 
-``make signoff`` was started four times from a clean checkout (empty
+``make signoff`` was started five times from a clean checkout (empty
 build folder, 8 threads pinned in ``tools/tools.mk``), beside the
 repository so that the lock check reads the locked limits. It builds the
 base and both ECO revisions to GDS, then runs the whole sign-off of each
 level one at a time, then the views and the project's own checks.
 Attempt 3 ended (exit 2) but its list of levels held the base alone;
-attempt 4 was stopped after ECO 1's whole sign-off (section 6). The base
+attempt 4 was stopped after ECO 1's whole sign-off (section 7). The base
 is signed off in attempts 3 and 4; ECO 1 ends open on its cell goal
-alone; ECO 2's netlist has a functional fault.
+alone. Attempt 5 (section 8) signed off the base again and ended ECO 1
+open on its cell goal; its ECO 2 level was rebuilt with a new ECO stage
+during the run, and ECO 2's whole sign-off ran on that layout after the
+make call.
 
 .. table:: Release attempts
 
@@ -32,7 +35,10 @@ alone; ECO 2's netlist has a functional fault.
    3        5221415   base sign-off whole; ECO 1 sign-off whole    base SIGNOFF PASS (section 4)
                       (section 4 gives how far the rest got)
    4        4c39f23   base and ECO 1 sign-off whole; views and     base SIGNOFF PASS, ECO 1 SIGNOFF OPEN;
-            (f03fb94) own checks of all levels beside it           ECO 2 by --only runs (section 6)
+            (f03fb94) own checks of all levels beside it           ECO 2 by --only runs (section 7)
+   5        41b8537   all three levels built; base and ECO 1       base SIGNOFF PASS, ECO 1 SIGNOFF OPEN;
+            (903d47c) sign-off whole; views and own checks of      ECO 2 rebuilt at 52af857, whole
+                      all levels beside them                       sign-off at 903d47c: OPEN (recovery)
    ======== ========= ============================================ =====================================
 
 2. Attempt 1
@@ -326,7 +332,7 @@ three misses:
   CI and before. Each revision now has rules of its own, and the bench
   checks of both were seen to run and pass.
 
-6. Attempt 4
+7. Attempt 4
 ============
 
 Three changes since attempt 3 reach the ECO levels, none the base (run
@@ -446,3 +452,117 @@ ECO 2's proof was also run in the form of trial E3 (reset named, unset
 registers chosen after it, 2,400 s budget) on ECO 2's netlist as
 rebuilt at ``f03fb94`` in a build of its own (the same patch): no answer, and unlike E3 on the old netlist the search found
 no run in which the two designs part.
+
+8. Attempt 5
+============
+
+Two changes since attempt 4 reach the ECO levels, none the base: the
+ECO stage of ``8c33cac`` (reuse proven against the routed netlist,
+present-net gates, per-revision weights; run record "ECO stage trials",
+sections 7 and 8), and ``make signoff`` runs the views and own checks
+beside the whole sign-offs instead of after them (``41b8537``).
+
+``make signoff`` started at 04:52:02 UTC from a clean checkout of
+``41b8537`` with an empty build folder. The base reached GDS at 05:11,
+its views at 05:31, and both ECO stages ended by 05:40 (48 minutes). The
+flow's timing stage read:
+
+.. table:: Flow figures of attempt 5
+
+   ======== =========== ========== ========== ============ ============
+   Level    Setup ss    Hold ff    Router     Cells added  Base cells
+            (ns)        (ns)       DRC        by the ECO   moved
+   ======== =========== ========== ========== ============ ============
+   Base     +0.163      +0.046     0          n/a          n/a
+   ECO 1    +0.107      +0.048     0          558          0
+   ECO 2    -0.610      +0.044     0          121          0
+   ======== =========== ========== ========== ============ ============
+
+The views, path report and own checks then ran beside the sign-off loop
+and passed by 05:46 (log ``build/signoff-checks.log``):
+
+.. table:: Views and own checks of attempt 5
+
+   ============================== ======== ==========================================
+   Part                           Result   Note
+   ============================== ======== ==========================================
+   views, all three levels        built    LEF, Liberty at ss, tt, ff, SPEF, SDC, GDS
+   views-check, all three levels  PASS     64 port arcs at each corner within 0.02 ns
+   pin-order-check, all levels    PASS     158, 48, 36 and 89 pins, as the base
+   path-report, base              written  ``runs/worst_paths.rst``, paths unchanged
+   floorplan, floorplan-fault     PASS     every planted fault caught
+   npc, npc-fault                 PASS     0 bad pairs in 593,027 abutments
+   lanes4                         PASS     12 bench runs at four lanes
+   equiv, base                    PASS     28 s
+   scan-shift, four-state         PASS     base, ECO 1 (10,721 flops), ECO 2
+   netlist-faults, test-*         PASS     each planted fault was found
+   eco1-equiv, eco2-equiv         PASS     28 s and 25 s
+   ============================== ======== ==========================================
+
+The base's whole sign-off ran from 05:41 to 06:53 UTC (72 minutes) and
+ended in::
+
+   SIGNOFF PASS gwyniad_avtp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the figures of attempts 3 and 4 (setup +0.102 ns, hold +0.038 ns,
+power 197.3 mW, clock skew 1.100 ns, IR drop 0.055 %, 78,305 placed
+cells).
+
+ECO 1's whole sign-off ran from 06:53 to 08:11 UTC (78 minutes) and
+ended in::
+
+   SIGNOFF OPEN gwyniad_avtp_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+with the figures of its sign-off at ``8c33cac`` (setup +0.082 ns, hold
++0.041 ns, clock skew 1.075 ns, 197.7 mW, DRC and LVS clean, 572 cells
+added, none moved; the final DEF has the same MD5, ``7cf04e06...``).
+
+While ECO 1 was signed off, trials T18 to T21 of ECO 2's stage ran in
+a build of their own (run record "ECO stage trials", section 9). T19
+(critical places and a light area price for ECO 2's repairs) read
++0.061 ns setup at ss in the flow. The release checkout was
+fast-forwarded twice while ECO 1's sign-off ran, each time to commits
+that change only the ECO stage's inputs, and ``make eco2`` rebuilt ECO 2
+in the release build; the base's keys were unchanged and nothing else
+was rebuilt. The first, at ``031289b`` (T19 with T20's leaf rule,
+07:29 to 07:43), read -0.468 ns like T20; the second, at ``52af857``
+(T19's form, 07:49 to 07:56), read +0.061 ns setup, +0.045 ns hold,
+283 cells added and none moved, as T19. The make call's loop started
+ECO 2's sign-off at 08:11 on that layout. It was stopped at 08:18 by
+hand, since the checkout's pending list still held ECO 2's setup row,
+which the new layout no longer fails, and the sign-off fails a row under
+which nothing fails. The make call then ended with exit 2 (``signoff:
+gwyniad_avtp_eco2 FAIL``; ``views and own checks passed``).
+
+A ``--only slack,goals`` run on its own output folder (08:20 to 08:29)
+read setup met at ss and recovery at -0.006 ns on three ``nco_word``
+reset pins, hold +0.035 ns. ``signoff/pending`` was updated at
+``903d47c`` (setup row removed, recovery row at its new figure), and a
+``--only slack --record`` run wrote ECO 2's new slack figures to
+``runs/signoff.csv``. The views, view check, pin-order check and own
+checks of the rebuilt ECO 2 passed (08:20 to 08:23: 64 arcs within
+0.020 ns at each corner, pin order as the base's, ``eco2-equiv``
+equivalent in 26 s, scan shift through 16 chains of 10,722 flops, four
+states).
+
+ECO 2's whole sign-off ran by hand in the release checkout at
+``903d47c`` (``signoff run -j 12 signoff/gwyniad_avtp_eco2.toml``, the
+loop's command) from 08:31 to 09:47 UTC (76 minutes) and ended in::
+
+   SIGNOFF OPEN gwyniad_avtp_eco2 (not signed off): 30 passed; open: slack; not applicable: rebuilt, levels, faults
+
+   fail recovery/func/ss_100C_1v60: -0.006354 ns (at least 0), u_core_reset_sync.stages[1]$_DFF_PN0_/Q
+        to u_media.u_mcr.nco_word[20]$_DFFE_PP0P_/RESET_B; 3 of 4962 endpoints miss, by 0.01867 ns in all
+
+The data paths meet setup at ss with +0.158 ns (``u_apb_bridge.u_core
+.acc_addr[5]`` to ``u_regs.stage_stream_data[3]``, the path that missed
+by 0.555 ns at ``8c33cac``). Hold +0.035 ns at ff, clock slew within the
+limit (worst leaf 145.8 ps), clock skew 1.134 ns, port skew 0.410 ns,
+IR drop 0.055 %, power 197.4 mW, 78,600 placed cells, DRC and LVS
+clean, frozen pins, outline and placement kept, the netlist equal to its
+RTL, every gate-level bench run passed, goals passed (282 cells added,
+none moved) and the record passed against the figures written above.
+
+In the same working session ECO 1's stage was built again at
+``52af857`` in the trials' build (four threads): the same final DEF,
+MD5 ``7cf04e06...``, as the release build's at ``41b8537``.

@@ -21,3 +21,6 @@ release4_eco1,8,whole sign-off in make signoff (SIGNOFF OPEN: goals; 531 added; 
 release4_eco2,8,sign-off --only every check but drc and lvs (SIGNOFF FAIL: equiv; rtl; gatesim; slack; record),78458,781276,4828.16 x 1610.24,,-0.450,,0.035,0,,,f03fb94
 eco_t14_eco1_whole,8,whole sign-off of ECO 1 (SIGNOFF OPEN: goals; 572 added; 0 moved; DEF identical to 8c33cac's),78886,784507,4828.16 x 1610.24,54.9,0.082,0.00,0.041,0,0,94,8c33cac
 eco_8c33cac_eco2_whole,8,whole sign-off of ECO 2 (SIGNOFF FAIL on three stale pending rows only; open: slack; record; 121 added; 0 moved),78441,781203,4828.16 x 1610.24,,-0.555,-1.752,0.033,0,0,87,8c33cac
+release5_base,8,whole sign-off in make signoff (SIGNOFF PASS; run time is the sign-off's),78305,779780,4828.16 x 1610.24,54.9,0.102,0.00,0.038,0,0,72,41b8537
+release5_eco1,8,whole sign-off in make signoff (SIGNOFF OPEN: goals; 572 added; 0 moved),78886,784507,4828.16 x 1610.24,54.9,0.082,0.00,0.041,0,0,78,41b8537
+release5_eco2,8,whole sign-off by hand on the release build after make signoff (SIGNOFF OPEN: slack; recovery -0.006 on 3 pins; data paths +0.158; 282 added; 0 moved),78600,782364,4828.16 x 1610.24,,-0.006,-0.02,0.035,0,0,76,903d47c

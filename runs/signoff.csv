@@ -36,11 +36,11 @@ gwyniad_avtp_eco2,core_area_um2,7.7745e+06
 gwyniad_avtp_eco2,die_area_um2,7.91259e+06
 gwyniad_avtp_eco2,excepted_endpoints,10344
 gwyniad_avtp_eco2,exceptions,16
-gwyniad_avtp_eco2,hold_slack_ns,0.033052
+gwyniad_avtp_eco2,hold_slack_ns,0.035037
 gwyniad_avtp_eco2,max_delays_ns,29.259
 gwyniad_avtp_eco2,period_ns,9.259
 gwyniad_avtp_eco2,power_mw,197.448
-gwyniad_avtp_eco2,setup_slack_ns,-0.55486
+gwyniad_avtp_eco2,setup_slack_ns,-0.006354
 gwyniad_avtp_eco2,synth_cells,60898
 gwyniad_avtp_eco2,timed_endpoints,54281
 gwyniad_avtp_eco2,wire_length_um,6.20411e+06

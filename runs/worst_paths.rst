@@ -12,7 +12,7 @@ Run record: worst paths by unit class
 
 The paths below come from the final layout
 ``build/gwyniad_avtp/final/final.odb`` of ``gwyniad_avtp``, built from
-commit ``f03fb94``. ``make path-report`` ran ``flow/path_report.tcl`` on
+commit ``41b8537``. ``make path-report`` ran ``flow/path_report.tcl`` on
 it in the func mode, once at ss with the maximum-RC SPEF for setup and
 once at ff with the minimum-RC SPEF for hold, and
 ``scripts/path_classes.py`` wrote this record from the two reports. Every
