@@ -71,9 +71,11 @@ stated clock beside the pin, unless the table says otherwise.
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_out`` is
 0. The AXI4-Stream port follows the AXI4-Stream rules: a beat transfers on
 a rising edge of ``clk`` at which ``s_axis_tvalid`` and ``s_axis_tready``
-are both 1. ``s_axis_tready`` may be low in any cycle. The output bus
-transfers a sample on an edge at which ``tdm_valid`` and ``tdm_ready`` are
-both 1.
+are both 1. ``s_axis_tready`` may be low in any cycle. The parser writes
+one ring word a cycle, so ``s_axis_tready`` stays low while it writes a
+gap's zeros (``d x P x C`` cycles, at most 4,096, see 4.4) and whenever
+samples arrive faster than one a cycle. The output bus transfers a sample
+on an edge at which ``tdm_valid`` and ``tdm_ready`` are both 1.
 
 3. Clocks and resets
 ====================
@@ -83,6 +85,8 @@ both 1.
 
 ``clk`` (9.259 ns) and ``pclk`` (20 ns) are asynchronous. The APB bridge
 is the only crossing. All registers of section 10 belong to ``clk``.
+``pclk`` may run at any rate up to 50 MHz and may stop between accesses
+while both resets are high.
 
 3.2 What each reset does
 ------------------------
@@ -184,8 +188,8 @@ payload are ignored.
 4.2 Dropped frames and counters
 -------------------------------
 
-Each frame increments exactly one of these counters, at its last beat, by
-the first row that applies.
+Each frame increments exactly one of these counters, within 16 cycles
+after its last beat, by the first row that applies.
 
 .. table:: Frame outcomes
 
@@ -193,7 +197,9 @@ the first row that applies.
    Counter         Frame
    =============== ==================================================================
    RX_BAD          ``s_axis_tuser`` at the last beat, or the frame ends before its
-                   EtherType, its 24-byte AVTPDU header or its payload
+                   EtherType, before byte ``o + 24`` whatever its EtherType, or
+                   before its payload (``P x C x B`` bytes, checked only for a
+                   frame that the RX_UNKNOWN and RX_FORMAT rows pass)
    RX_UNKNOWN      EtherType or subtype differ, no valid table entry matches, or
                    the entry's stream is disabled
    RX_FORMAT       sv, version, format, nsr, channels_per_frame, bit_depth or
@@ -248,7 +254,10 @@ A running stream's frame whose first sample index is ``w`` (``W``, plus
 where ``n`` is the integer part of the stream's position (section 5). This
 is decided at the header, and a frame that fails is dropped (RX_EARLY)
 without any write or change of state, and the port does not stall for it.
-A frame that passes writes its samples whatever its end brings.
+The stream's state, ``W``, ``E`` and ``n`` are read in one cycle between
+the beat that holds the last stream_id byte and 16 cycles after the
+header's last beat, after any earlier frame's commit has taken effect. A
+frame that passes writes its samples whatever its end brings.
 
 A frame is committed at its last beat if no earlier row of 4.2 applies.
 Commit takes effect within 16 cycles after the last beat is transferred.
@@ -281,8 +290,10 @@ software lowers TAPS from its reset value before it enables a stream.
    ======= ===== ==============================================================
 
 EN rising enters WAIT. EN falling enters IDLE at once, and a frame of the
-stream in progress is not committed (it counts as RX_UNKNOWN). In WAIT and IDLE the stream's word
-and integrator follow NCO_NOMINAL.
+stream in progress is not committed (it counts as RX_UNKNOWN). If EN
+falls after a tick and before that tick's alignment or loop update of the
+stream, that update and its ``nco_valid`` pulse may still be made. In WAIT
+and IDLE the stream's word and integrator follow NCO_NOMINAL.
 
 A start frame is a frame with tv = 1 in WAIT, or a restart frame (4.4) with
 tv = 1 in RUN that passes the room check. It is written from ``W`` with no
@@ -355,8 +366,9 @@ empty with ``tdm_ready`` 1, the sample of channel ``c`` is sampled with
 ``tdm_valid`` is therefore ``G + 12`` for every channel. Samples leave in
 channel order.
 
-BUSY is 1 from an accepted tick until the last released sample of the
-frame has entered the output stage.
+BUSY is 1 from an accepted tick until the release slot of channel 31 has
+passed and every released sample of the frame has entered the output
+stage.
 
 6. Converter arithmetic
 =======================
@@ -409,13 +421,20 @@ measured output frame period ``M`` (in ``clk`` cycles x 1024):
 
     ``R = min((V x M) >> (12 + NCO_SHIFT), 2^32 - 1)``
 
-``M`` is the number of ``clk`` cycles spanned by 1024 consecutive
-``tdm_frame`` pulses, measured in back-to-back windows from the first pulse
-after reset. Until the first window ends, ``M`` is TDM_NOMINAL. After
-each accepted tick, streams are handled in ascending order: an alignment
-(5.2) or a loop update (8.3), then the ratio from the new ``V``. That ratio
-becomes the active ratio at the next accepted tick. All of this ends within
-``32 x G`` cycles of the tick.
+``M`` is the number of ``clk`` cycles in 1024 consecutive ``tdm_frame``
+periods, from one pulse to the 1024th pulse after it, measured in
+back-to-back windows from the first pulse after reset. Until the first
+window ends, ``M`` is TDM_NOMINAL. After each accepted tick, streams are
+handled in ascending order: an alignment (5.2) or a loop update (8.3),
+then the ratio from the new ``V``. Every stream is handled, whatever its
+state, and a stream in IDLE or WAIT gets the ratio of NCO_NOMINAL. That
+ratio becomes the active ratio at the next accepted tick. All of this ends
+within ``32 x G`` cycles of the tick.
+
+The updates after a tick use PRES_OFFSET, LOOP_KP, LOOP_KI, NCO_SHIFT and
+LOOP_EN as they stood at the tick, ``M`` (or TDM_NOMINAL) as it stands in
+the cycle after the tick, and NCO_NOMINAL as it stands when the stream is
+handled.
 
 8.2 Phase detector
 ------------------
@@ -427,8 +446,9 @@ pending packet of a running stream has been reached when
 
     ``X = (S - ((w_p + PRES_OFFSET) mod 2^16) x 2^32) mod 2^48 < 2^47``
 
-It is then used once and cleared. With ``Q = min(X >> 16, 2^17 - 1)`` and
-``N`` = 20,833 at 48 kHz and 10,417 at 96 kHz (nanoseconds per sample):
+It is then used once and cleared. A stream drained at a tick (4.6) makes
+no loop update at it. With ``Q = min(X >> 16, 2^17 - 1)`` and ``N`` =
+20,833 at 48 kHz and 10,417 at 96 kHz (nanoseconds per sample):
 
     ``e = sat32(((t_tick - T_p) mod 2^32 as signed 32 bits) - ((Q x N) >> 16))``
 
@@ -473,10 +493,11 @@ refused with ``apb_pslverr``: a write has no effect and a read returns 0.
 
 Addresses are byte addresses, and accesses are 32-bit. An address that is
 not listed, or an access that the table refuses, completes with
-``apb_pslverr`` and, for a read, 0. Writes to read-only fields are
-ignored. Sticky bits (W1C) are cleared by writing 1, and an event in the
-same cycle wins over the clear. A counter clear in the same cycle as an
-event wins over the event.
+``apb_pslverr`` and, for a read, 0. Writes to read-only registers and
+fields are ignored and complete without ``apb_pslverr``. Sticky bits
+(W1C) are cleared by writing 1, and an event in the same cycle wins over
+the clear. A counter clear in the same cycle as an event wins over the
+event.
 
 .. table:: Global registers
 
@@ -492,7 +513,9 @@ event wins over the event.
    0x0018   LOOP_KI        RW   16           [15:0]
    0x001C   NCO_SHIFT      RW   8            [3:0]
    0x0020   TDM_NOMINAL    RW   1,152,000    [23:0] cycles x 1024
-   0x0024   TDM_MEASURED   RO   0            [23:0] M in use, [31] a window has ended
+   0x0024   TDM_MEASURED   RO   TDM_NOMINAL, [23:0] M in use (TDM_NOMINAL until a
+                                0            window has ended), [31] a window has
+                                             ended
    0x0028   CH_ENABLE      RW   0            [31:0] one bit a channel
    0x0030   CH_STREAM0     RW   0            stream of channels 0 to 7, 4 bits each
    0x0034   CH_STREAM1     RW   0            channels 8 to 15
@@ -550,27 +573,43 @@ the word of 48 kHz at NCO_SHIFT = 8 and a 108 MHz ``clk``.
 
 .. table:: Outcome where requests meet on one resource
 
-   ============================================ =====================================
-   Requests                                     Outcome
-   ============================================ =====================================
-   Parser write and converter read of one ring  The read falls on a tap that takes a
-   word in one cycle                            zero sample; its data is not used
-   Table update and lookup in one cycle         The lookup sees the old entry
-   STREAM_CFG write during a frame of the       The frame uses the settings read at
-   stream                                       its header; EN falling drops it
-   Settings changed in a frame                  Used from the next accepted tick
-   Coefficient access and converter             Refused while CONV_EN or BUSY is 1
-   Sticky event and W1C clear in one cycle      The bit stays set
-   Counter event and clear in one cycle         The counter is 0
-   Output arrival and transfer in one cycle     Both happen; nothing is dropped
-   Two NCO updates after one tick               Pulses in ascending stream order
-   ``tdm_frame`` within ``32 x G`` cycles       Ignored and counted
-   APB access and ``rst_n`` or ``presetn``      Section 3.4
-   Commit and accepted tick for one stream in   The tick is applied first, then the
-   one cycle                                    commit
-   Header of a frame within 16 cycles of the    The header checks see the earlier
-   previous frame's commit                      frame's commit
-   ============================================ =====================================
+   +----------------------------------------------+----------------------------------------------------+
+   | Requests                                     | Outcome                                            |
+   +==============================================+====================================================+
+   | Parser write and converter read of one ring  | The read falls on a tap that takes a zero sample,  |
+   | word in one cycle                            | and its data is not used, except after the         |
+   |                                              | stream's EN was cleared and set since the last     |
+   |                                              | accepted tick, when that stream's samples are      |
+   |                                              | unspecified until the next accepted tick           |
+   +----------------------------------------------+----------------------------------------------------+
+   | Table update and lookup in one cycle         | The lookup sees the old entry                      |
+   +----------------------------------------------+----------------------------------------------------+
+   | STREAM_CFG write during a frame of the       | The frame uses the settings read at its header,    |
+   | stream                                       | and EN falling drops it (4.6)                      |
+   +----------------------------------------------+----------------------------------------------------+
+   | Settings changed in a frame                  | Used from the next accepted tick, except as 8.1    |
+   |                                              | states                                             |
+   +----------------------------------------------+----------------------------------------------------+
+   | Coefficient access and converter             | Refused while CONV_EN or BUSY is 1                 |
+   +----------------------------------------------+----------------------------------------------------+
+   | Sticky event and W1C clear in one cycle      | The bit stays set                                  |
+   +----------------------------------------------+----------------------------------------------------+
+   | Counter event and clear in one cycle         | The counter is 0                                   |
+   +----------------------------------------------+----------------------------------------------------+
+   | Output arrival and transfer in one cycle     | Both happen, and nothing is dropped                |
+   +----------------------------------------------+----------------------------------------------------+
+   | Two NCO updates after one tick               | Pulses in ascending stream order                   |
+   +----------------------------------------------+----------------------------------------------------+
+   | ``tdm_frame`` within ``32 x G`` cycles       | Ignored and counted                                |
+   +----------------------------------------------+----------------------------------------------------+
+   | APB access and ``rst_n`` or ``presetn``      | Section 3.4                                        |
+   +----------------------------------------------+----------------------------------------------------+
+   | Commit and accepted tick for one stream in   | The tick is applied first, then the commit         |
+   | one cycle                                    |                                                    |
+   +----------------------------------------------+----------------------------------------------------+
+   | Header of a frame within 16 cycles of the    | The header checks see the earlier frame's commit   |
+   | previous frame's commit                      |                                                    |
+   +----------------------------------------------+----------------------------------------------------+
 
 12. Scan
 ========

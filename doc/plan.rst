@@ -121,8 +121,13 @@ position update sets it.
 Tap groups at and beyond ``TAPS/8`` do not read the ring (port 1 chip
 select stays high), so their slots may hold samples that arrived early.
 Zeros are selected, never multiplied, so the data of an unwritten word
-never reaches a lane. A read that meets a parser write on one word always
-falls on a tap that takes a zero sample, and its data is discarded.
+never reaches a lane. A read that meets a parser write on one word falls
+on a tap that takes a zero sample, and its data is discarded. The
+exception is a stream whose EN was cleared and set since the last
+accepted tick. It keeps RUN in the frame's snapshot, while its start
+frame is written with no room check and can land on words that the frame
+in progress still reads as valid taps, so that stream's samples are
+unspecified until the next accepted tick.
 
 3.3 Coefficient banks
 ---------------------
