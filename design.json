@@ -70,14 +70,14 @@
    "+test=workload",
    "+test=formats",
    "+test=sequence",
-   "+test=window",
-   "+test=stop",
-   "+test=loop",
+   "+test=window,room",
+   "+test=stop,commit_drain",
+   "+test=loop,timestep",
    "+test=backpressure",
    "+test=coef",
    "+test=reset_core",
    "+test=reset_apb",
-   "+test=enable",
+   "+test=enable,commit_enable",
    "+test=rate48"
   ]
  },

@@ -130,7 +130,10 @@ An APB access is either performed exactly once or refused with
 ``apb_pslverr`` and not performed. It is never performed twice or in part.
 
 * ``rst_n`` low while an access waits for the core: the access completes
-  with ``apb_pslverr`` unless the core performed it before the reset.
+  with ``apb_pslverr`` unless the core loaded its response before the
+  reset. A response loaded up to three ``clk`` cycles before the reset may
+  be taken or refused, and is whole either way. A write refused this way
+  may have been performed, and the reset then clears what it wrote.
 * After ``rst_n`` rises, an access whose setup phase starts within 100 ns
   may still be refused, until the core's release has passed both
   synchronizers. Every later access is performed.
@@ -138,6 +141,10 @@ An APB access is either performed exactly once or refused with
   all, and its completion is not signalled. An access that starts while
   the ``pclk`` side is in reset waits (``apb_pready`` 0) and is performed
   once the reset has passed its synchronizer.
+* Either reset asserted at any point of the cycle in which the core
+  performs an access or loads its response: the access is performed whole
+  or not at all, and a read never completes with part of its word. A
+  response that ``rst_n`` may have met is refused with ``apb_pslverr``.
 * A frame on the AXI4-Stream port when ``rst_n`` falls is lost and is
   counted nowhere. A frame whose first beat follows the release is
   received normally. Beats of a frame that had begun before the reset are
@@ -251,17 +258,20 @@ A running stream's frame whose first sample index is ``w`` (``W``, plus
 
     ``n + 128 - TAPS >= w + P - 1``
 
-where ``n`` is the integer part of the stream's position (section 5). This
-is decided at the header, and a frame that fails is dropped (RX_EARLY)
+where ``n`` is the integer part of the stream's position (section 5) and
+TAPS is the value in the frame snapshot of the last accepted tick (5.3),
+which the converter reads in the frame in progress. This is decided at the
+header, and a frame that fails is dropped (RX_EARLY)
 without any write or change of state, and the port does not stall for it.
-The stream's state, ``W``, ``E`` and ``n`` are read in one cycle between
+The stream's state, ``W``, ``E``, ``n`` and that TAPS are read in one cycle between
 the beat that holds the last stream_id byte and 16 cycles after the
 header's last beat, after any earlier frame's commit has taken effect. A
 frame that passes writes its samples whatever its end brings.
 
-A frame is committed at its last beat if no earlier row of 4.2 applies.
-Commit takes effect within 16 cycles after the last beat is transferred.
-It sets ``W = w + P``, ``F = min(F + (d + 1) x P, 128)`` and ``E`` =
+A frame is committed if no earlier row of 4.2 applies when it is counted.
+One decision gives both its counter and its commit, and the commit takes
+effect within 16 cycles after the last beat is transferred, in whatever
+state the stream then has (4.6). It sets ``W = w + P``, ``F = min(F + (d + 1) x P, 128)`` and ``E`` =
 sequence_num + 1, and records tu. A frame that is not committed changes
 no sequence, index, fill, timestamp or loop state, although its samples
 and gap zeros may already lie at and beyond ``W``.
@@ -290,7 +300,13 @@ software lowers TAPS from its reset value before it enables a stream.
    ======= ===== ==============================================================
 
 EN rising enters WAIT. EN falling enters IDLE at once, and a frame of the
-stream in progress is not committed (it counts as RX_UNKNOWN). If EN
+stream in progress is not committed (it counts as RX_UNKNOWN). A frame is
+in progress until it is counted (4.2). A frame counted RX_GOOD is committed
+even if EN falls or a tick drains the stream before its commit takes
+effect. ``W``, ``F`` and ``E`` are then set by the commit. With EN low the
+stream stays in IDLE. After a drain, a start frame's commit enters ALIGN
+as usual, and any other frame's commit leaves the stream in WAIT and takes
+no pending packet. If EN
 falls after a tick and before that tick's alignment or loop update of the
 stream, that update and its ``nco_valid`` pulse may still be made. In WAIT
 and IDLE the stream's word and integrator follow NCO_NOMINAL.
@@ -302,8 +318,9 @@ sequence check, and no room check in WAIT. Its commit sets ``W = W + P``,
 ``w0`` (its first index) and ``T0`` (its avtp_timestamp), and enters ALIGN.
 A restart frame with tv = 0 is RX_UNALIGNED and changes nothing.
 
-At each accepted tick, after its advance, a running stream whose oldest tap
-has passed its write index, ``n - (TAPS - 1) >= W``, is drained: it enters WAIT with
+At each accepted tick, after its advance, a running stream is drained if its
+oldest tap has passed its write index, ``n - (TAPS - 1) >= W``, or if the
+ratio that becomes active at the tick is 0 (8.3). A drained stream enters WAIT with
 ``F = 0`` and no pending packet, and its channels give zeros until it is
 aligned again. Its sticky DRAINED bit is set. A running stream with
 ``n >= W`` at a tick sets its sticky UNDERRUN bit.
@@ -468,6 +485,13 @@ If the stream's LOOP_EN is 1:
 ``>>>`` is an arithmetic shift of the signed product. A positive ``e``
 (the read position reached the packet late) raises ``V``. With LOOP_EN 0
 the packet is used and nothing else changes.
+
+A ``V`` of 0, or one small enough that ``R`` is 0 (8.1), would hold the
+position still, so that no packet and no drain mark is ever reached. Such
+a ratio drains the stream at the tick at which it would become active
+(4.6), and the stream aligns again on its next frame with tv = 1. This
+holds however the ratio came to be 0: a clamped loop update after a
+timestamp step, a small NCO_NOMINAL, or a small ``M``.
 
 8.4 NCO output
 --------------
@@ -655,11 +679,35 @@ north and south.
 Clock trees, routing repair and fill come on top of the placed area, so
 the final utilization is higher than 54%.
 
+The base holds four repairs made after the freeze, for the failures
+listed below. The design review names the test that covers each.
+
+.. table:: Repairs after the freeze
+
+   +------------------------------------------+------------------------------------------------+
+   | Failure                                  | Repair                                         |
+   +==========================================+================================================+
+   | A clamped loop update (``V = 0``) left a | A ratio of 0 drains the stream (4.6, 8.3)      |
+   | running stream's position still for good |                                                |
+   +------------------------------------------+------------------------------------------------+
+   | ``presetn`` or ``rst_n`` asserted in an  | The access words are free of the other reset,  |
+   | access's register cycle could perform it | and an access or response that a reset may     |
+   | in part                                  | have torn is dropped or refused (3.4)          |
+   +------------------------------------------+------------------------------------------------+
+   | A tick's drain or EN falling after the   | One decision gives the counter and the commit  |
+   | last beat refused a commit that RX_GOOD  | (4.5, 4.6)                                     |
+   | had counted                              |                                                |
+   +------------------------------------------+------------------------------------------------+
+   | The room check used TAPS as written, not | The room check uses the TAPS of the frame      |
+   | the frame snapshot's                     | snapshot (4.5)                                 |
+   +------------------------------------------+------------------------------------------------+
+
 14. Revisions
 =============
 
 The block ships in three revisions with the same ports and the same
-register map. The base revision is the frozen RTL. ECO 1 and ECO 2 each
+register map. The base revision is the frozen RTL with the repairs of
+section 13. ECO 1 and ECO 2 each
 change the base alone, so either can ship without the other.
 
 .. table:: Revisions

@@ -415,6 +415,19 @@ synchronized request, and accesses are refused until then, so a reset of
 either side leaves both ends of the handshake aligned. SRAM contents are
 kept through both resets.
 
+Within ``clk`` the two resets meet where the register file, reset by
+``rst_n``, takes an access from the core side of the bridge, reset by
+``presetn``, and where the bridge takes the response. An asynchronous
+clear in one domain must not reach a register of the other in mid-cycle.
+The access words therefore have no reset and load only on the bridge's
+issue pulse, which ``presetn`` can clear but never set. The access valid
+bit belongs to ``rst_n``, and it is passed on two cycles after the issue
+only if the bridge reset was still high a cycle after the words were
+loaded. The bridge takes a response two cycles after the register file
+gives it, once its core-reset status shows any reset that could have
+torn the response, and refuses it then. Each access costs five more
+``clk`` cycles than a direct handshake would.
+
 6.3 Modes
 ---------
 

@@ -9,7 +9,7 @@
    localparam logic [31:0] NOMINAL_48K = 32'd488_671_835;
    localparam longint      TICK_96K    = 1125;
    localparam longint      TICK_48K    = 2250;
-@@ -320,6 +320,10 @@
+@@ -346,6 +346,10 @@
      logic [31:0] word;
    } pulse_t;
  
@@ -20,7 +20,7 @@
    arrival_t arrivals [$];
    staged_t  stage [$];
    pulse_t   pulses [$];
-@@ -333,6 +337,7 @@
+@@ -359,6 +363,7 @@
    int     samples_nonzero = '0;
    int     latency_value = -1;
    int     latency_worst = -1;
@@ -28,7 +28,7 @@
    int     spacing_value = -1;
    longint previous_present_edge = -1;
    int     previous_present_channel = -1;
-@@ -784,6 +789,8 @@
+@@ -816,6 +821,8 @@
        convert(snapshot_position[s], snapshot_index[s], snapshot_fill[s], running[s],
                taps_in_use(), lanes, ring[c], sample, overflow);
        if (overflow) overflow_bits[c] = 1'b1;
@@ -37,7 +37,7 @@
        arrival.arrive_edge = at_edge + longint'(c) * slot_cycles + slot_cycles + 11;
        arrival.slot_edge   = at_edge + longint'(c) * slot_cycles;
        arrival.channel     = c;
-@@ -1043,6 +1050,10 @@
+@@ -1107,6 +1114,10 @@
  
    localparam int WAVE_TRIANGLE = 0;
    localparam int WAVE_FULL     = 1;
@@ -48,7 +48,7 @@
  
    bit          talker_on [8] = '{default: '0};
    bit          talker_queued [8] = '{default: '0};
-@@ -1073,6 +1084,7 @@
+@@ -1137,6 +1148,7 @@
      longint triangle;
      longint value;
      if (talker_wave[s] == WAVE_FULL) return (((j + longint'(k)) % 5) == 4) ? 24'h800001 : 24'h7FFFFF;
@@ -56,7 +56,7 @@
      step     = longint'(613 + 257 * s + 97 * k);
      phase    = (j * step) % 65536;
      if (phase < 0) phase = phase + 65536;
-@@ -1430,6 +1442,7 @@
+@@ -1526,6 +1538,7 @@
                           head.item.channel, head.item.sample, tdm_channel, tdm_sample));
          if (head.empty_on_arrival && ready_for(head.item.arrive_edge + 1)) begin
            latency = int'(bus_presented_edge - head.item.slot_edge);
@@ -64,7 +64,7 @@
            if (latency_value < 0) latency_value = latency;
            if (latency > latency_worst) latency_worst = latency;
            if (latency != latency_value)
-@@ -3345,6 +3358,132 @@
+@@ -3859,6 +3872,132 @@
    endtask
  
    // =================================================================
@@ -197,10 +197,10 @@
    // Run
    // =================================================================
  
-@@ -3389,6 +3528,7 @@
-       "reset_apb":    test_reset_apb();
-       "enable":       test_enable();
-       "rate48":       test_rate48();
+@@ -3907,6 +4046,7 @@
+       "commit_drain":  test_commit_drain();
+       "commit_enable": test_commit_enable();
+       "room":         test_room();
 +      "rounding":     test_rounding();
        default:        fail($sformatf("unknown test %s", name));
      endcase

@@ -9,7 +9,7 @@
    localparam logic [31:0] NOMINAL_48K = 32'd488_671_835;
    localparam longint      TICK_96K    = 1125;
    localparam longint      TICK_48K    = 2250;
-@@ -3345,6 +3345,193 @@
+@@ -3859,6 +3859,193 @@
    endtask
  
    // =================================================================
@@ -203,10 +203,10 @@
    // Run
    // =================================================================
  
-@@ -3389,6 +3576,7 @@
-       "reset_apb":    test_reset_apb();
-       "enable":       test_enable();
-       "rate48":       test_rate48();
+@@ -3907,6 +4094,7 @@
+       "commit_drain":  test_commit_drain();
+       "commit_enable": test_commit_enable();
+       "room":         test_room();
 +      "tu_hold":      test_tu_hold();
        default:        fail($sformatf("unknown test %s", name));
      endcase

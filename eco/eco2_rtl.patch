@@ -1,7 +1,7 @@
 diff -ru a/rtl/gw_media.sv b/rtl/gw_media.sv
 --- a/rtl/gw_media.sv
 +++ b/rtl/gw_media.sv
-@@ -65,6 +65,7 @@
+@@ -66,6 +66,7 @@
    output logic [7:0]   st_pending,
    output logic [7:0]   underrun_set,
    output logic [7:0]   drained_set,
@@ -9,7 +9,7 @@ diff -ru a/rtl/gw_media.sv b/rtl/gw_media.sv
    output logic [255:0] st_nco_word,
    output logic [255:0] st_integrator,
    output logic [255:0] st_ratio,
-@@ -206,6 +207,7 @@
+@@ -208,6 +209,7 @@
        .frame_fill       (frame_fill[s*8 +: 8]),
        .underrun         (underrun_set[s]),
        .drained          (drained_set[s]),
@@ -83,7 +83,7 @@ diff -ru a/rtl/gw_stream_ctl.sv b/rtl/gw_stream_ctl.sv
  
    // -----------------------------------------------------------------
    // Advance and checks of the tick
-@@ -178,6 +180,7 @@
+@@ -185,6 +187,7 @@
        pending          <= 1'b0;
        underrun         <= 1'b0;
        drained          <= 1'b0;
@@ -91,7 +91,7 @@ diff -ru a/rtl/gw_stream_ctl.sv b/rtl/gw_stream_ctl.sv
        align_due        <= 1'b0;
        update_due       <= 1'b0;
        offset_saturated <= 1'b0;
-@@ -203,10 +206,11 @@
+@@ -210,10 +213,11 @@
  
        underrun <= tick && underrun_hit;
        drained  <= tick_drain;
@@ -104,7 +104,7 @@ diff -ru a/rtl/gw_stream_ctl.sv b/rtl/gw_stream_ctl.sv
        end
  
        if (tick_packet) begin
-@@ -322,8 +326,9 @@
+@@ -329,8 +333,9 @@
  
    // Pending packet
    always_ff @(posedge packet_clk) begin
@@ -119,7 +119,7 @@ diff -ru a/rtl/gw_stream_ctl.sv b/rtl/gw_stream_ctl.sv
 diff -ru a/rtl/gwyniad_avtp.sv b/rtl/gwyniad_avtp.sv
 --- a/rtl/gwyniad_avtp.sv
 +++ b/rtl/gwyniad_avtp.sv
-@@ -175,6 +175,7 @@
+@@ -176,6 +176,7 @@
    logic [7:0]   st_pending;
    logic [7:0]   underrun_set;
    logic [7:0]   drained_set;
@@ -127,7 +127,7 @@ diff -ru a/rtl/gwyniad_avtp.sv b/rtl/gwyniad_avtp.sv
    logic [255:0] st_nco_word;
    logic [255:0] st_integrator;
    logic [255:0] st_ratio;
-@@ -292,7 +293,8 @@
+@@ -293,7 +294,8 @@
      .overflow_valid     (overflow_valid),
      .overflow_channel   (overflow_channel),
      .underrun_set       (underrun_set),
@@ -137,7 +137,7 @@ diff -ru a/rtl/gwyniad_avtp.sv b/rtl/gwyniad_avtp.sv
    );
  
    // ---------------------------------------------------------------
-@@ -401,6 +403,7 @@
+@@ -403,6 +405,7 @@
      .st_pending         (st_pending),
      .underrun_set       (underrun_set),
      .drained_set        (drained_set),

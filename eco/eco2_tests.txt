@@ -1,2 +1,2 @@
 # Base run, and the run of this revision that takes its place
-+test=loop +test=loop,tu_hold
++test=loop,timestep +test=loop,timestep,tu_hold

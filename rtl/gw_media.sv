@@ -20,6 +20,7 @@ module gw_media #(
   // settings
   input  logic         conv_en,
   input  logic [3:0]   taps_groups,
+  output logic [3:0]   frame_taps,
   input  logic [7:0]   pres_offset,
   input  logic [15:0]  loop_kp,
   input  logic [15:0]  loop_ki,
@@ -117,6 +118,7 @@ module gw_media #(
     .ch_enable      (ch_enable),
     .ch_stream      (ch_stream),
     .taps_groups    (taps_groups),
+    .frame_taps     (frame_taps),
     .frame_position (frame_position),
     .frame_run      (frame_run),
     .frame_windex   (st_windex),

@@ -33,7 +33,7 @@ module gw_parser (
   input  logic [47:0]  stream_spf,
   input  logic [7:0]   stream_rate96,
   input  logic [7:0]   stream_en,
-  input  logic [3:0]   taps_groups,
+  input  logic [3:0]   frame_taps,
 
   // stream state
   input  logic [15:0]  st_state,
@@ -380,6 +380,7 @@ module gw_parser (
   logic [1:0]  dec_state;
   logic [15:0] dec_windex;
   logic [15:0] dec_position;
+  logic [3:0]  dec_taps;
   logic [7:0]  dec_delta;
 
   logic [4:0]  sel_base;
@@ -403,10 +404,12 @@ module gw_parser (
       dec_state        <= st_state[2*dec_stream +: 2];
       dec_windex       <= st_windex[16*dec_stream +: 16];
       dec_position     <= st_position[16*dec_stream +: 16];
+      dec_taps         <= frame_taps;
       dec_delta        <= hdr_seq - st_expected[8*dec_stream +: 8];
     end
 
-  // Step 2: products and the read limit n + 128 - TAPS - (P - 1)
+  // Step 2: products and the read limit n + 128 - TAPS - (P - 1), with the
+  // TAPS that the converter reads in the frame in progress
   logic [11:0] dec_samples_channels;
   logic [13:0] dec_gap_samples;
   logic [15:0] dec_limit;
@@ -415,7 +418,7 @@ module gw_parser (
     if (phase == S_DECIDE && decide_step == 3'd2) begin
       dec_samples_channels <= 12'(cfg_samples * cfg_channels);
       dec_gap_samples      <= 14'(dec_delta * cfg_samples);
-      dec_limit            <= dec_position + 16'd121 - {9'd0, taps_groups, 3'd0} - 16'(cfg_samples);
+      dec_limit            <= dec_position + 16'd121 - {9'd0, dec_taps, 3'd0} - 16'(cfg_samples);
     end
 
   // Step 3: payload length, first index and advance

@@ -20,6 +20,7 @@ module gw_scheduler #(
   input  logic [31:0]  ch_enable,
   input  logic [95:0]  ch_stream,
   input  logic [3:0]   taps_groups,
+  output logic [3:0]   frame_taps,
 
   // stream view from the stream controllers
   input  logic [383:0] frame_position,
@@ -82,6 +83,8 @@ module gw_scheduler #(
   logic [31:0]  enable_snapshot;
   logic [95:0]  stream_snapshot;
   logic [3:0]   taps_snapshot;
+
+  assign frame_taps = taps_snapshot;
 
   gw_clock_gate u_snapshot_gate (
     .clk         (clk),

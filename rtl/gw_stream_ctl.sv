@@ -85,6 +85,7 @@ module gw_stream_ctl (
   logic [15:0] drain_mark;
   logic [15:0] packet_mark;
   logic [15:0] packet_gap;
+  logic        ratio_zero;
   logic        drain_hit;
   logic        underrun_hit;
   logic        packet_hit;
@@ -104,7 +105,10 @@ module gw_stream_ctl (
   assign packet_mark = packet_index + {8'd0, pres_offset};
   assign packet_gap  = integer_next - packet_mark;
 
-  assign drain_hit    = running && at_or_past(integer_next, drain_mark);
+  // A ratio of 0 holds the position still, so neither the pending packet
+  // nor the drain mark would ever be reached. Such a stream is drained.
+  assign ratio_zero   = ratio_next == 32'd0;
+  assign drain_hit    = running && (at_or_past(integer_next, drain_mark) || ratio_zero);
   assign underrun_hit = running && at_or_past(integer_next, write_index);
   assign packet_hit   = running && pending && !drain_hit && !packet_gap[15];
 
@@ -131,6 +135,9 @@ module gw_stream_ctl (
   // -----------------------------------------------------------------
 
   // A commit in the tick cycle is applied to the state that the tick leaves.
+  // The parser has already counted the frame as committed, so the commit is
+  // taken in every state: after a drain or with EN low it still moves W, F
+  // and E.
   logic       start_accept;
   logic       normal_accept;
   logic       commit_accept;
@@ -138,10 +145,10 @@ module gw_stream_ctl (
   logic [9:0] fill_sum;
   logic [7:0] fill_capped;
 
-  assign start_accept   = commit && enable && commit_start && (state == WAIT || state == RUN);
-  assign normal_accept  = commit && enable && !commit_start && state_after_tick == RUN;
+  assign start_accept   = commit && commit_start;
+  assign normal_accept  = commit && !commit_start;
   assign commit_accept  = start_accept || normal_accept;
-  assign packet_capture = normal_accept && commit_tv && !pending_after_tick;
+  assign packet_capture = normal_accept && commit_tv && !pending_after_tick && state_after_tick == RUN;
 
   assign fill_sum    = {2'd0, fill_after_tick} + {1'b0, commit_advance};
   assign fill_capped = (fill_sum > 10'd128) ? 8'd128 : fill_sum[7:0];

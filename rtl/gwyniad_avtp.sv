@@ -104,6 +104,7 @@ module gwyniad_avtp #(
   // Settings
   logic         conv_en;
   logic [3:0]   taps_groups;
+  logic [3:0]   frame_taps;
   logic [7:0]   pres_offset;
   logic [15:0]  loop_kp;
   logic [15:0]  loop_ki;
@@ -322,7 +323,7 @@ module gwyniad_avtp #(
     .stream_spf    (stream_spf),
     .stream_rate96 (stream_rate96),
     .stream_en     (stream_en),
-    .taps_groups   (taps_groups),
+    .frame_taps    (frame_taps),
     .st_state      (st_state),
     .st_windex     (st_windex),
     .st_expected   (st_expected),
@@ -364,6 +365,7 @@ module gwyniad_avtp #(
     .nco_word           (nco_word),
     .conv_en            (conv_en),
     .taps_groups        (taps_groups),
+    .frame_taps         (frame_taps),
     .pres_offset        (pres_offset),
     .loop_kp            (loop_kp),
     .loop_ki            (loop_ki),

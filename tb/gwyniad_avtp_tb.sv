@@ -169,6 +169,9 @@ module gwyniad_avtp_tb;
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
+  realtime clk_rise_time = 0.0;
+  always @(posedge clk) clk_rise_time = $realtime;
+
   function automatic longint ptp_at(input longint at_edge);
     return ptp_origin + (at_edge * period_ps) / 1000;
   endfunction
@@ -255,6 +258,22 @@ module gwyniad_avtp_tb;
   bit          pending_unknown [8] = '{default: '0};
   logic [23:0] ring [32][128] = '{default: '{default: '0}};
 
+  // Commit of a frame whose counter has been decided
+  typedef struct {
+    int          stream;
+    bit          start;
+    logic [15:0] first;
+    int          advance;
+    logic [7:0]  sequence_num;
+    bit          tv;
+    bit          tu;
+    logic [31:0] timestamp;
+  } commit_t;
+
+  // Set by a test for a frame whose commit lands after the next tick
+  bit      commit_after_tick = 1'b0;
+  commit_t late_commits [$];
+
   function automatic int cfg_base(input int s);     return int'(stream_cfg[s][4:0]);        endfunction
   function automatic int cfg_channels(input int s); return int'(stream_cfg[s][9:5]) + 1;    endfunction
   function automatic int cfg_samples(input int s);  return int'(stream_cfg[s][15:10]) + 1;  endfunction
@@ -264,6 +283,13 @@ module gwyniad_avtp_tb;
 
   function automatic int taps_in_use();
     return 8 * (int'(taps_field) + 1);
+  endfunction
+
+  // TAPS of the snapshot of the last accepted tick, as the room check reads it
+  logic [3:0] taps_frame = '0;
+
+  function automatic int taps_of_frame();
+    return 8 * (int'(taps_frame) + 1);
   endfunction
 
   function automatic longint mcr_edges();
@@ -669,6 +695,9 @@ module gwyniad_avtp_tb;
       integrator[s]      = NOMINAL_48K;
       pending_unknown[s] = 1'b0;
     end
+    taps_frame     = '0;
+    late_commits.delete();
+    commit_after_tick = 1'b0;
     any_accepted   = 1'b0;
     window_started = 1'b0;
     window_ended   = 1'b0;
@@ -697,6 +726,8 @@ module gwyniad_avtp_tb;
   bit          word_floor      = 1'b0;
   bit          word_ceiling    = 1'b0;
   int          tu_holds        = 0;
+  logic signed [31:0] last_error [8] = '{default: '0};
+  int          loop_updates [8] = '{default: 0};
 
   // Set while a long train of pulses runs, to log only its end
   bit bulk_pulses = 1'b0;
@@ -763,7 +794,7 @@ module gwyniad_avtp_tb;
         position[s]     = position[s] + {14'b0, ratio_active[s], 2'b00};
         n = position[s][47:32];
         if (index_ge(n, write_index[s])) underrun[s] = 1'b1;
-        if (index_ge(n - 16'(taps_in_use() - 1), write_index[s])) begin
+        if (index_ge(n - 16'(taps_in_use() - 1), write_index[s]) || ratio_active[s] == 32'h0) begin
           drained[s]      = 1'b1;
           stream_state[s] = STATE_WAIT;
           fill[s]         = 0;
@@ -775,6 +806,7 @@ module gwyniad_avtp_tb;
       snapshot_index[s]    = write_index[s];
       snapshot_fill[s]     = fill[s];
     end
+    taps_frame = taps_field;
 
     // frame of outputs
     busy_until = at_edge;
@@ -811,6 +843,8 @@ module gwyniad_avtp_tb;
           if (loop_held(pending_tu[s])) tu_holds++;
           if (cfg_loop(s) && !loop_held(pending_tu[s])) begin
             loop_update(error, loop_kp, loop_ki, integrator[s], word[s]);
+            last_error[s] = error;
+            loop_updates[s]++;
             if (error == 32'sh8000_0000) error_saturated = 1'b1;
             if (word[s] == 32'h0) word_floor = 1'b1;
             if (word[s] == 32'hFFFF_FFFF) word_ceiling = 1'b1;
@@ -823,6 +857,9 @@ module gwyniad_avtp_tb;
       end
       ratio_next[s] = ratio(current_word(s), period_in_use(), nco_shift);
     end
+
+    // commits that land after the tick
+    while (late_commits.size() != 0) commit_frame(late_commits.pop_front());
     log_refresh(at_edge);
   endfunction
 
@@ -871,25 +908,62 @@ module gwyniad_avtp_tb;
       end
   endfunction
 
+  // The commit is taken in whatever state the stream has by then. After a
+  // drain or with EN low it still sets W, F and E, and takes no packet.
+  function automatic void commit_frame(input commit_t c);
+    int s;
+    int total;
+    s = c.stream;
+    write_index[s] = c.first + 16'(cfg_samples(s));
+    expect_seq[s]  = c.sequence_num + 8'd1;
+    last_tu[s]     = c.tu;
+    if (c.tu && tu_seen_present()) tu_seen[s] = 1'b1;
+    if (c.start) begin
+      start_index[s]     = c.first;
+      start_time[s]      = c.timestamp;
+      fill[s]            = cfg_samples(s);
+      pending[s]         = 1'b0;
+      pending_unknown[s] = 1'b0;
+      if (cfg_enabled(s)) stream_state[s] = STATE_ALIGN;
+    end else begin
+      total   = fill[s] + c.advance;
+      fill[s] = (total > 128) ? 128 : total;
+      if (stream_state[s] == STATE_RUN && c.tv && !pending[s]) begin
+        pending[s]       = 1'b1;
+        pending_index[s] = c.first;
+        pending_time[s]  = c.timestamp;
+        pending_tu[s]    = c.tu;
+      end
+    end
+  endfunction
+
+  function automatic void decide_commit(input int s, input bit start, input logic [15:0] first, input int advance,
+                                        input logic [7:0] sequence_num, input bit tv, input bit tu,
+                                        input logic [31:0] timestamp);
+    commit_t c;
+    c.stream       = s;
+    c.start        = start;
+    c.first        = first;
+    c.advance      = advance;
+    c.sequence_num = sequence_num;
+    c.tv           = tv;
+    c.tu           = tu;
+    c.timestamp    = timestamp;
+    if (commit_after_tick) late_commits.push_back(c);
+    else                   commit_frame(c);
+    commit_after_tick = 1'b0;
+  endfunction
+
   function automatic void start_commit(input int s, input int slot, input int payload, input int bytes_per_sample,
                                        input logic [7:0] sequence_num, input logic [31:0] timestamp, input bit tu);
     write_samples(s, slot, payload, bytes_per_sample, write_index[s]);
-    start_index[s]     = write_index[s];
-    start_time[s]      = timestamp;
-    write_index[s]     = write_index[s] + 16'(cfg_samples(s));
-    fill[s]            = cfg_samples(s);
-    expect_seq[s]      = sequence_num + 8'd1;
-    pending[s]         = 1'b0;
-    pending_unknown[s] = 1'b0;
-    last_tu[s]         = tu;
-    if (tu && tu_seen_present()) tu_seen[s] = 1'b1;
-    stream_state[s]    = STATE_ALIGN;
+    decide_commit(s, 1'b1, write_index[s], cfg_samples(s), sequence_num, 1'b1, tu, timestamp);
   endfunction
 
   function automatic bit room_ok(input int s, input logic [15:0] first_index);
     logic [15:0] n;
     n = position[s][47:32];
-    return index_ge(n + 16'(128 - taps_in_use()), first_index + 16'(cfg_samples(s) - 1));
+    return index_ge(n + 16'(128 - taps_of_frame()), first_index + 16'(cfg_samples(s) - 1));
   endfunction
 
   // A frame that has no stream or a wrong format has no payload length of
@@ -988,18 +1062,8 @@ module gwyniad_avtp_tb;
           ring[cfg_base(s) + k][7'(write_index[s] + 16'(i))] = '0;
       end
       write_samples(s, slot, o + 24, bytes_per_sample, first);
-      write_index[s] = first + 16'(samples);
-      fill[s]        = (fill[s] + (int'(gap) + 1) * samples > 128) ? 128 : fill[s] + (int'(gap) + 1) * samples;
-      expect_seq[s]  = sequence_num + 8'd1;
-      last_tu[s]     = tu;
-      if (tu && tu_seen_present()) tu_seen[s] = 1'b1;
       if (gap != 0 && counter[RX_GAP] != 16'hFFFF) counter[RX_GAP]++;
-      if (tv && !pending[s]) begin
-        pending[s]       = 1'b1;
-        pending_index[s] = first;
-        pending_time[s]  = timestamp;
-        pending_tu[s]    = tu;
-      end
+      decide_commit(s, 1'b0, first, (int'(gap) + 1) * samples, sequence_num, tv, tu, timestamp);
       return RX_GOOD;
     end
 
@@ -1253,6 +1317,11 @@ module gwyniad_avtp_tb;
   bit     axi_hold_request = '0;
   bit     axi_hold_last    = '0;
   int     stall_ratio_x16 = 32;
+  longint frame_tick_gap = 24;
+  longint axi_last_edge = -1;
+  longint last_beat_edge = -1;
+  bit     outcome_held = 1'b0;
+  int     held_slot = -1;
   int     max_frame_stalls = '0;
   int     max_stalls_outcome [6] = '{default: '0};
 
@@ -1284,10 +1353,10 @@ module gwyniad_avtp_tb;
     longint limit;
     if (!pulses_active()) return 1'b1;
     now   = edge_count + 1;
-    limit = next_pulse_edge() - 24;
+    limit = next_pulse_edge() - frame_tick_gap;
     if (now < last_pulse_edge + 24) return 1'b0;
     if (now + frame_estimate(beats) > limit) return 1'b0;
-    if (commit_open_edge() + 4 > limit) return 1'b0;
+    if (commit_open_edge() + 4 > next_pulse_edge() - 24) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1297,9 +1366,19 @@ module gwyniad_avtp_tb;
     int outcome;
     slot = axi_slot;
     tag  = frame_tag[slot];
+    last_beat_edge = last_edge;
     if (pulse_count != axi_pulses_at_start)
       fail($sformatf("a frame of %0d beats overlapped a tdm_frame pulse (%0d stall cycles)", axi_beats, axi_stalls));
+
+    // outcome judged later by the test
+    if (outcome_held) begin
+      held_slot    = slot;
+      outcome_held = 1'b0;
+      if (tag > 0) tag_done[tag] = 1'b1;
+      return;
+    end
     outcome = model_frame(slot);
+    commit_after_tick = 1'b0;
     if (outcome < 6 && counter[outcome] != 16'hFFFF) counter[outcome]++;
     outcome_total[outcome]++;
     if (axi_stalls > max_frame_stalls) max_frame_stalls = axi_stalls;
@@ -1312,6 +1391,22 @@ module gwyniad_avtp_tb;
     if (frame_talker[slot] >= 0) talker_queued[frame_talker[slot]] = 1'b0;
     slot_busy[slot] = 1'b0;
     log_refresh(last_edge);
+  endfunction
+
+  // A held frame gets the counter that the block gave it: RX_GOOD with its
+  // commit, or RX_UNKNOWN without it
+  function automatic void judge_held(input bit counted_good);
+    int outcome;
+    int tag;
+    tag     = frame_tag[held_slot];
+    outcome = counted_good ? model_frame(held_slot) : RX_UNKNOWN;
+    if (counted_good && outcome != RX_GOOD) fail($sformatf("bench: held frame had outcome %0d, meant %0d", outcome, RX_GOOD));
+    if (counter[outcome] != 16'hFFFF) counter[outcome]++;
+    outcome_total[outcome]++;
+    if (tag > 0) tag_outcome[tag] = outcome;
+    slot_busy[held_slot] = 1'b0;
+    held_slot = -1;
+    log_refresh(edge_count);
   endfunction
 
   function automatic void present_beat();
@@ -1369,7 +1464,8 @@ module gwyniad_avtp_tb;
     // the last beat waits for the commit window
     if (axi_slot >= 0 && !axi_presenting) begin
       if (axi_beat == axi_beats - 1 &&
-          (axi_hold_last || (pulses_active() && edge_count + 1 < commit_open_edge())))
+          (axi_hold_last || edge_count + 1 < axi_last_edge ||
+           (pulses_active() && edge_count + 1 < commit_open_edge())))
         s_axis_tvalid = 1'b0;
       else
         present_beat();
@@ -2976,6 +3072,10 @@ module gwyniad_avtp_tb;
     wait_ticks(14);
     check_everything();
     drain_outputs();
+
+    // rst_n in the cycles of single accesses, with CONV_EN 0
+    reset_sweeps(1'b1);
+    check_everything();
   endtask
 
   // =================================================================
@@ -3019,6 +3119,112 @@ module gwyniad_avtp_tb;
     repeat (12) @(negedge pclk);
     apb_read(address, after, read_error);
     if (read_error) fail($sformatf("read of %04h refused after a reset", address));
+  endtask
+
+  // -----------------------------------------------------------------
+  // Reset edge in every clk cycle of one access
+  // -----------------------------------------------------------------
+
+  localparam logic [15:0] SWEEP_COEFFICIENT = ADDR_COEFFICIENTS + 16'(4 * 1234);
+
+  function automatic logic [31:0] sweep_value(input logic [15:0] address);
+    if (window_address(address)) return coefficient_word((int'(address) - int'(ADDR_COEFFICIENTS)) >> 2);
+    return register_value(address);
+  endfunction
+
+  // Writable bits; EN stays 0 so that a STREAM_CFG write changes no state
+  function automatic logic [31:0] sweep_bits(input logic [15:0] address);
+    if (address == ADDR_TAPS) return 32'h0000_000F;
+    if (is_stream_register(address)) return 32'h0005_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // The reset edge falls 1 ns before each rising edge of clk from the
+  // setup phase to the completion, so that it lies in the cycle in which
+  // the core performs the access and in the one in which the response is
+  // loaded. A write leaves the old or the complete new value; a read
+  // returns the whole word or is refused.
+  task automatic reset_sweep(input bit core_side, input bit write, input logic [15:0] address);
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [31:0] after;
+    bit          error;
+    bit          completed;
+    bit          read_error;
+    longint      first;
+    longint      last;
+    int          waits;
+    int          cycles;
+
+    first = edge_count;
+    if (write) begin
+      write_register(address, sweep_value(address));
+    end else begin
+      apb_read(address, after, read_error);
+      if (read_error || after !== sweep_value(address))
+        fail($sformatf("read of %04h: apb_pslverr %0d, %08h, held %08h", address, read_error, after, sweep_value(address)));
+    end
+    cycles = int'(edge_count - first) + 2;
+
+    for (int d = 0; d < cycles; d++) begin
+      if (core_side && !write && !window_address(address))
+        write_register(address, 32'hA5C3_5A3C ^ 32'(d * 32'h0101_0101));
+      old  = sweep_value(address);
+      data = old ^ sweep_bits(address);
+      fork
+        apb_transfer(write, address, data, read_data, error, completed, first, last, waits);
+        begin
+          @(posedge apb_psel);
+          repeat (d) @(posedge clk);
+          #(period_ns - 1.0);
+          if (core_side) core_reset_assert(1'b0);
+          else           presetn = 1'b0;
+          #60.0;
+          if (core_side) rst_n = 1'b1;
+          else           presetn = 1'b1;
+        end
+      join
+      wait_edges(4);
+      core_running = 1'b1;
+      repeat (12) @(negedge pclk);
+      apb_read(address, after, read_error);
+      if (read_error) fail($sformatf("read of %04h refused after a reset", address));
+
+      // outcome of the access
+      if (core_side) begin
+        if (!completed) fail($sformatf("rst_n at cycle %0d: access to %04h never completed", d, address));
+        if (error && read_data !== 32'h0) fail($sformatf("rst_n at cycle %0d: refused access returned %08h", d, read_data));
+        if (d < 4 && !error) fail($sformatf("rst_n at cycle %0d: access to %04h not refused", d, address));
+        if (!write && !error && read_data !== old)
+          fail($sformatf("rst_n at cycle %0d: read of %04h returned %08h, held %08h", d, address, read_data, old));
+      end else begin
+        if (completed && error) fail($sformatf("presetn at cycle %0d: access to %04h refused", d, address));
+        if (completed && !write && read_data !== old)
+          fail($sformatf("presetn at cycle %0d: read of %04h returned %08h, held %08h", d, address, read_data, old));
+      end
+
+      // what the register or word holds now
+      if (write && (window_address(address) || !core_side)) begin
+        if (completed && !error && after !== data)
+          fail($sformatf("reset at cycle %0d: completed write to %04h not performed (%08h)", d, address, after));
+        else if (after !== old && after !== data)
+          fail($sformatf("reset at cycle %0d: %04h reads %08h, neither %08h nor %08h", d, address, after, old, data));
+        if (after === data) model_apply(address, data);
+      end else if (after !== sweep_value(address)) begin
+        fail($sformatf("reset at cycle %0d: %04h reads %08h, expected %08h", d, address, after, sweep_value(address)));
+      end
+      check_register(ADDR_ID);
+    end
+  endtask
+
+  task automatic reset_sweeps(input bit core_side);
+    reset_sweep(core_side, 1'b1, ADDR_CH_ENABLE);
+    reset_sweep(core_side, 1'b1, stream_address(7, STREAM_CFG));
+    reset_sweep(core_side, 1'b1, ADDR_TAPS);
+    reset_sweep(core_side, 1'b1, SWEEP_COEFFICIENT);
+    reset_sweep(core_side, 1'b0, ADDR_CH_ENABLE);
+    reset_sweep(core_side, 1'b0, SWEEP_COEFFICIENT);
   endtask
 
   // A later write is never undone by a stale request
@@ -3102,6 +3308,12 @@ module gwyniad_avtp_tb;
     check_register(ADDR_TABLE_ID_HI);
     apb_abort_on_reset = 1'b1;
     drain_outputs();
+
+    // presetn in the cycles of single accesses, with CONV_EN 0
+    write_register(ADDR_CTRL, 32'h0);
+    wait_edges(int'(mcr_edges()) + 64);
+    reset_sweeps(1'b0);
+    check_globals();
 
     // rst_n swept over the cycles of an access
     for (int d = 0; d <= access_cycles; d++) begin
@@ -3275,6 +3487,308 @@ module gwyniad_avtp_tb;
   endtask
 
   // =================================================================
+  // timestep: a talker clock step of 1.5 s drains the stream
+  // =================================================================
+
+  // Four stepped frames, so that the stream is drained before the last of
+  // them arrives and aligns again on a good frame. A stepped start frame
+  // would set the position 72,000 samples back, which wraps to 6,464
+  // samples behind its write index.
+  localparam int STEP_FRAMES = 4;
+
+  task automatic test_timestep();
+    int     first;
+    int     limit;
+    load_coefficients(LOWPASS);
+    group_add(ADDR_TAPS, 32'd3);
+    group_add(ADDR_PRES_OFFSET, 32'd16);
+    group_add(ADDR_NCO_SHIFT, 32'd0);
+    group_add(ADDR_LOOP_KP, 32'd30000);
+    group_add(ADDR_LOOP_KI, 32'd4500);
+    write_group();
+    stream_setup(0, 0, 1, 6, 1'b0, 1'b1);
+    cfg_write(stream_address(0, NCO_NOMINAL), 32'd1_908_874);
+    map_channels(0, 1, 0);
+    cfg_write(ADDR_CH_ENABLE, 32'h0000_0001);
+    cfg_write(ADDR_CTRL, 32'h1);
+    start_ticks(TICK_96K);
+    talker_defaults(0);
+    talker_start(0, 1'b0, 6, 1, 120.0, 24);
+    wait_ticks(60);
+    check_stream(0);
+    if (stream_state[0] != STATE_RUN) fail("bench: stream 0 not running before the step");
+
+    // the first stepped frame becomes the pending packet
+    while (talker_queued[0] || pending[0]) @(negedge clk);
+    first = talker_frame[0];
+    talker_ts_offset[0] = 64'd1_500_000_000;
+    while (talker_frame[0] < first + STEP_FRAMES) @(negedge clk);
+    talker_ts_offset[0] = 0;
+
+    limit = tick_count + 80;
+    while (!drained[0] && tick_count < limit) wait_ticks(1);
+    if (!drained[0]) fail("bench: the step did not drain stream 0");
+    if (!word_floor) fail("bench: the step did not drive the NCO word to 0");
+    wait_edges(int'(mcr_edges()) + 64);
+    check_stream(0);
+
+    // aligned again on a good frame, and on time
+    limit = tick_count + 40;
+    while (stream_state[0] != STATE_RUN && tick_count < limit) wait_ticks(1);
+    if (stream_state[0] != STATE_RUN) fail("bench: stream 0 was not aligned again");
+    if ($signed(start_time[0] - 32'(ptp_at(edge_count))) > 32'sd1_000_000)
+      fail("bench: stream 0 was aligned on a stepped frame");
+    first = loop_updates[0];
+    limit = tick_count + 120;
+    while (loop_updates[0] < first + 2 && tick_count < limit) wait_ticks(1);
+    wait_ticks(4);
+    if (last_error[0] > 32'sd2000 || last_error[0] < -32'sd2000)
+      fail($sformatf("bench: phase error %0d ns after the new alignment", last_error[0]));
+    check_everything();
+    drain_outputs();
+    check_counters();
+  endtask
+
+  // =================================================================
+  // commit_drain, commit_enable: a drain or EN falling before a commit
+  // =================================================================
+
+  // First tick edge from now at which a drain test on the given write
+  // index holds, if the ratio holds
+  function automatic longint drain_edge(input int s, input logic [15:0] index);
+    logic [47:0] at;
+    longint      tick_edge;
+    at        = position[s];
+    tick_edge = next_tick_edge;
+    for (int i = 0; i < 400; i++) begin
+      at = at + {14'b0, ratio_next[s], 2'b00};
+      if (index_ge(at[47:32] - 16'(taps_in_use() - 1), index)) return tick_edge;
+      tick_edge += tick_period;
+    end
+    return -1;
+  endfunction
+
+  // Register read with no model check
+  task automatic raw_read(input logic [15:0] address, output logic [31:0] value);
+    bit error;
+    apb_read(address, value, error);
+    if (error) fail($sformatf("read of %04h refused", address));
+  endtask
+
+  // Cycles from the setup phase of the EN write to the last beat. They
+  // span the cycle in which EN falls at the frame's count, for both
+  // bridge latencies of the block.
+  localparam int COMMIT_FIRST = 10;
+  localparam int COMMIT_LAST  = 32;
+
+  task automatic test_commit_drain();
+    frame_t      f;
+    longint      tick_edge;
+    logic [15:0] index;
+    logic [31:0] status;
+
+    load_coefficients(LOWPASS);
+    set_taps(16);
+    stream_setup(0, 0, 1, 2, 1'b1, 1'b0);
+    map_channels(0, 1, 0);
+    cfg_write(ADDR_CH_ENABLE, 32'h0000_0001);
+    cfg_write(ADDR_CTRL, 32'h1);
+    start_ticks(TICK_96K);
+    talker_defaults(0);
+    talker_seq[0] = 8'h97;
+    talker_start(0, 1'b1, 2, 1, 0.0, 12);
+    while (talker_frame[0] < 10) @(negedge clk);
+    talker_on[0] = 1'b0;
+    while (talker_queued[0] || axi_slot >= 0) @(negedge clk);
+    wait_ticks(2);
+    check_stream(0);
+    if (stream_state[0] != STATE_RUN || expect_seq[0] != 8'ha1) fail("bench: stream 0 not running and expecting 0xa1");
+
+    // the last beat 5 cycles before the tick that drains on the old W
+    index     = write_index[0];
+    tick_edge = drain_edge(0, index);
+    if (tick_edge < 0 || drain_edge(0, index + 16'd2) == tick_edge) fail("bench: no tick drains on the old W alone");
+    while (edge_count + 80 < tick_edge) @(negedge clk);
+    f = talker_frame_spec(0);
+    frame_tick_gap    = 0;
+    axi_last_edge     = tick_edge - 5;
+    commit_after_tick = 1'b1;
+    send_talker_frame(0, f, 1, 1'b1);
+    expect_outcome(1, RX_GOOD, "frame ending 5 cycles before a draining tick");
+    frame_tick_gap = 24;
+    axi_last_edge  = -1;
+    if (last_beat_edge != tick_edge - 5) fail($sformatf("bench: last beat %0d cycles before the tick", tick_edge - last_beat_edge));
+    wait_ticks(1);
+    wait_edges(int'(mcr_edges()) + 64);
+    raw_read(stream_address(0, STREAM_STATUS), status);
+    if (status[1:0] == 2'(STATE_RUN)) fail("bench: the commit took effect before the tick, so no drain was met");
+    check_stream(0);
+    check_counters();
+    talker_resume(0);
+    wait_ticks(12);
+    check_everything();
+    drain_outputs();
+    check_counters();
+  endtask
+
+  // EN falls and rises again as the commit reaches the stream. The frame
+  // may be counted before EN falls or after it.
+  task automatic test_commit_enable();
+    logic [31:0] value;
+    logic [31:0] good_before;
+    logic [31:0] unknown_before;
+    logic [31:0] good_after;
+    logic [31:0] unknown_after;
+    longint      start_edge;
+    bit          error;
+    int          goods;
+    int          unknowns;
+
+    load_coefficients(LOWPASS);
+    set_taps(16);
+    stream_setup(0, 0, 1, 2, 1'b1, 1'b0);
+    map_channels(0, 1, 0);
+    cfg_write(ADDR_CH_ENABLE, 32'h0000_0001);
+    cfg_write(ADDR_CTRL, 32'h1);
+    start_ticks(TICK_96K);
+    talker_defaults(0);
+    talker_start(0, 1'b1, 2, 1, 0.0, 12);
+    wait_ticks(12);
+    goods    = 0;
+    unknowns = 0;
+    for (int offset = COMMIT_FIRST; offset <= COMMIT_LAST; offset++) begin
+      while (stream_state[0] != STATE_RUN || pending_unknown[0]) wait_ticks(1);
+      talker_on[0] = 1'b0;
+      while (talker_queued[0] || axi_slot >= 0) @(negedge clk);
+      wait_ticks(1);
+      while (edge_count < commit_open_edge()) @(negedge clk);
+      tick_hold = 1'b1;
+      raw_read(ADDR_COUNTERS + 16'(4 * RX_UNKNOWN), unknown_before);
+
+      outcome_held  = 1'b1;
+      axi_hold_last = 1'b1;
+      tag_done[2]   = 1'b0;
+      inject_frame.push_back(talker_frame_spec(0));
+      inject_due.push_back(edge_count);
+      inject_tag.push_back(2);
+      inject_talker.push_back(-1);
+      talker_advance(0, 1);
+      while (!(axi_slot >= 0 && axi_beat == axi_beats - 1)) @(negedge clk);
+      wait_edges(32);
+      value = {13'b0, stream_cfg[0]};
+      value[17] = 1'b0;
+
+      // The read of RX_GOOD sets the time base. It starts at one phase of
+      // clk against pclk, so that the EN write lands a fixed number of
+      // cycles after it.
+      do @(negedge pclk); while (!($realtime - clk_rise_time >= 1.0 && $realtime - clk_rise_time < 1.4));
+      fork
+        begin
+          raw_read(ADDR_COUNTERS + 16'(4 * RX_GOOD), good_before);
+          apb_write(stream_address(0, STREAM_CFG), value, error);
+        end
+        begin
+          @(posedge apb_psel);
+          start_edge = edge_count;
+          axi_hold_last = 1'b0;
+          axi_last_edge = start_edge + longint'(offset);
+        end
+      join
+      if (error) fail("STREAM_CFG write refused");
+      axi_last_edge = -1;
+      value[17] = 1'b1;
+      apb_write(stream_address(0, STREAM_CFG), value, error);
+      raw_read(ADDR_COUNTERS + 16'(4 * RX_GOOD), good_after);
+      raw_read(ADDR_COUNTERS + 16'(4 * RX_UNKNOWN), unknown_after);
+      if (held_slot < 0) fail("bench: the frame did not end");
+      else if (good_after - good_before == 32'd1 && unknown_after == unknown_before) begin
+        judge_held(1'b1);
+        goods++;
+      end else if (unknown_after - unknown_before == 32'd1 && good_after == good_before) begin
+        judge_held(1'b0);
+        unknowns++;
+      end else begin
+        fail($sformatf("frame with EN falling at its end: RX_GOOD %0d to %0d, RX_UNKNOWN %0d to %0d",
+                       good_before, good_after, unknown_before, unknown_after));
+        judge_held(1'b1);
+      end
+      value[17] = 1'b0;
+      model_apply(stream_address(0, STREAM_CFG), value);
+      value[17] = 1'b1;
+      model_apply(stream_address(0, STREAM_CFG), value);
+      check_stream(0);
+      check_counters();
+      tick_hold = 1'b0;
+      talker_resume(0);
+    end
+    if (goods == 0 || unknowns == 0)
+      fail($sformatf("bench: EN fell %0d times after the count and %0d times before it", goods, unknowns));
+    wait_ticks(8);
+    check_everything();
+    drain_outputs();
+    check_counters();
+  endtask
+
+  // =================================================================
+  // room: TAPS written between ticks, then a frame at the room limit
+  // =================================================================
+
+  function automatic bit fits_taps(input int s, input int taps);
+    return index_ge(position[s][47:32] + 16'(128 - taps), write_index[s] + 16'(cfg_samples(s) - 1));
+  endfunction
+
+  task automatic test_room();
+    frame_t f;
+    int     frames;
+    load_coefficients(LOWPASS);
+    set_taps(64);
+    stream_setup(0, 0, 2, 4, 1'b1, 1'b0);
+    map_channels(0, 2, 0);
+    cfg_write(ADDR_CH_ENABLE, 32'h0000_0003);
+    cfg_write(ADDR_CTRL, 32'h1);
+    start_ticks(TICK_96K);
+    talker_defaults(0);
+    talker_start(0, 1'b1, 4, 2, 0.0, 40);
+    wait_ticks(20);
+    check_stream(0);
+
+    // in-order frames up to the room limit of TAPS 64
+    talker_on[0] = 1'b0;
+    while (talker_queued[0] || axi_slot >= 0) @(negedge clk);
+    frames = 0;
+    forever begin
+      wait_ticks(1);
+      while (edge_count < commit_open_edge()) @(negedge clk);
+      if (!fits_taps(0, 64)) break;
+      while (fits_taps(0, 64) && frames < 40) begin
+        send_talker_frame(0, talker_frame_spec(0), 3, 1'b1);
+        expect_outcome(3, RX_GOOD, "frame within the room of TAPS 64");
+        frames++;
+      end
+    end
+    if (!fits_taps(0, 56)) fail("bench: the next frame does not fit the room of TAPS 56");
+
+    // TAPS 56 from the next accepted tick
+    tick_hold = 1'b1;
+    write_register(ADDR_TAPS, 32'd6);
+    f = talker_frame_spec(0);
+    send_talker_frame(0, f, 4, 1'b0);
+    expect_outcome(4, RX_EARLY, "frame that fits only the room of TAPS 56");
+    tick_hold = 1'b0;
+    check_counters();
+    check_stream(0);
+    wait_ticks(1);
+    while (edge_count < commit_open_edge()) @(negedge clk);
+    send_talker_frame(0, f, 5, 1'b1);
+    expect_outcome(5, RX_GOOD, "the same frame after the tick");
+    talker_resume(0);
+    wait_ticks(10);
+    check_everything();
+    drain_outputs();
+    check_counters();
+  endtask
+
+  // =================================================================
   // rate48: 96 kHz into 48 kHz and 48 kHz into 96 kHz
   // =================================================================
 
@@ -3389,6 +3903,10 @@ module gwyniad_avtp_tb;
       "reset_apb":    test_reset_apb();
       "enable":       test_enable();
       "rate48":       test_rate48();
+      "timestep":     test_timestep();
+      "commit_drain":  test_commit_drain();
+      "commit_enable": test_commit_enable();
+      "room":         test_room();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
