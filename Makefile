@@ -301,8 +301,8 @@ netlist_tag = $(notdir $(basename $(patsubst %/netlist.v,%.v,$(1))))
 buildable   = $(filter $(SYNTH_NETLIST) $(B)/netlists/%.v,$(1))
 TAG        := $(call netlist_tag,$(NETLIST))
 
-netlist-checks:      equiv scan-shift four-state
-test-netlist-checks: test-equiv test-scan-shift test-four-state
+netlist-checks:      equiv scan-shift four-state reset-access
+test-netlist-checks: test-equiv test-scan-shift test-four-state test-reset-access
 
 # -------------------------------------------------------------------
 # Netlists of stage databases
@@ -371,6 +371,40 @@ test-four-state: $(SYNTH_NETLIST)
 	    || { echo "test-four-state: FAIL, no fault planted"; exit 1; }
 	@$(call simulate_netlist,test-four-state,four_state,four_state_tb,$(CHECKS)/four_state/tied_reset, \
 	    --fail '^four_state: tdm_valid X in',$(SIM_MODELS) $(CHECKS)/faults/tied_reset.v tests/four_state_tb.sv)
+
+# -------------------------------------------------------------------
+# Register access under reset
+# -------------------------------------------------------------------
+
+.PHONY: reset-access test-reset-access
+
+# The kit's models delay the flops alone. The copy here gives every other
+# cell the same unit delay at its output, except the clock gates, which
+# would skew the gated clocks, so a reset reaches each pin at a time set
+# by its depth.
+RESET_ACCESS        := $(CHECKS)/reset_access
+RESET_ACCESS_MODELS := $(CELL_MODELS)/primitives.v $(RESET_ACCESS)/cells.v tb/$(SRAM).v
+
+reset-access test-reset-access: SIM_DEFINES := FUNCTIONAL UNIT_DELAY=\#0.1
+
+$(RESET_ACCESS)/cells.v: $(CELL_MODELS)/sky130_fd_sc_hd.v
+	@mkdir -p $(dir $@)
+	sed -E 's/^(\s*)(buf|not|and|nand|or|nor|xor|xnor)(\s+\w+\s*\(\s*(X|Y|SUM|COUT)\s*,)/\1\2 `UNIT_DELAY\3/' $< > $@
+
+reset-access: $(SYNTH_NETLIST) $(RESET_ACCESS)/cells.v
+	@$(call simulate_netlist,reset-access,reset_access,reset_access_tb,$(RESET_ACCESS)/synth,, \
+	    $(RESET_ACCESS_MODELS) $(SYNTH_NETLIST) tests/reset_access_tb.sv)
+
+# The access flops of the bridge's core side are cleared by the bridge
+# reset in a copy of the synthesized netlist, as presetn once did.
+test-reset-access: $(SYNTH_NETLIST) $(RESET_ACCESS)/cells.v
+	@mkdir -p $(CHECKS)/faults
+	@python3 tests/faults/plant_fault.py bridge-clear $(SYNTH_NETLIST) $(CHECKS)/faults/bridge_clear.v \
+	    --prefix u_apb_bridge.u_core.acc_ --reference u_apb_bridge.u_core.busy \
+	    || { echo "test-reset-access: FAIL, no fault planted"; exit 1; }
+	@$(call simulate_netlist,test-reset-access,reset_access,reset_access_tb,$(RESET_ACCESS)/bridge_clear, \
+	    --fail '^reset_access: FAIL .*presetn',$(RESET_ACCESS_MODELS) $(CHECKS)/faults/bridge_clear.v \
+	    tests/reset_access_tb.sv)
 
 # ===================================================================
 # Hand-off views and path reports of a level (LEVEL=build/NAME)

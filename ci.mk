@@ -7,7 +7,7 @@ CONFIG      := signoff/gwyniad_avtp.toml
 CI_LOG      := $(B)/ci
 CI_CHECKS   := function function-eco1 function-eco2 lanes4 flow early layout layout-eco1 layout-eco2 \
                floorplan floorplan-fault npc npc-fault \
-               equiv eco1-equiv eco2-equiv scan-shift four-state netlist-faults
+               equiv eco1-equiv eco2-equiv scan-shift four-state reset-access netlist-faults
 
 # The netlist checks take the netlist of the last layout stage, the
 # routed layout
@@ -99,6 +99,8 @@ ci-eco2-equiv: eco2-equiv
 ci-scan-shift: scan-shift
 
 ci-four-state: four-state
+
+ci-reset-access: reset-access
 
 ci-netlist-faults: test-netlist-checks
 

@@ -118,7 +118,49 @@ synthesis at both values of ``LANES``.
          the output frame rate itself.                     never depends on the output rate.
    ===== ======================================== ======== ========================================= ========================== ============
 
-2. State of the cover
+2. Findings after the freeze
+============================
+
+Simulation of the frozen RTL against the interface specification and a
+reading of the flow found five more cases, listed below. The RTL repairs
+are those of the interface specification, section 13.
+
+.. table:: Findings after the freeze
+
+   ===== ======================================== ======== ========================================= ========================== ============
+   ID    Failing case                             Severity Fix                                       Covered by                 State
+   ===== ======================================== ======== ========================================= ========================== ============
+   RF-1  A locked stream at 48 kHz (NCO_SHIFT 0)  Serious  A ratio of 0 drains the stream at the     ``test=loop,timestep``     Bench test
+         got frames whose timestamps stepped by            tick at which it would become active,
+         1.5 s. The loop clamped V and I to 0,             however it came to be 0 (interface
+         the ratio became 0, and the position,             specification, sections 4.6 and 8.3).
+         the drain test and the loop all stood
+         still until EN was cleared.
+   RF-2  presetn asserted late in the cycle in    Serious  The access words have no reset, the valid ``make reset-access``      Gate-level
+         which the bridge presented a write to             bit belongs to rst_n and is passed on     (presetn);                 check; rst_n
+         the register file cleared the access              only if presetn was still high a cycle    ``test=reset_apb``,        half not
+         words there asynchronously, so a setting          after the load, and a response is taken   ``test=reset_core``        shown
+         or coefficient word could load part of            two cycles late and refused if the core
+         its data or go to another address. The            reset may have met it (design plan,
+         same shape held for rst_n and the                 section 6.2).
+         response.
+   RF-3  A tick drained a stream between a        Moderate One decision gives the counter and the    ``test=stop,commit_drain`` Bench tests
+         frame's header and its commit, or EN              commit, and the commit is taken in every  and ``test=enable,``
+         fell in the commit cycle. RX_GOOD                 state (interface specification, sections  ``commit_enable``
+         counted the frame, but the stream                 4.5 and 4.6).
+         controller refused its commit, so W, F
+         and E stayed.
+   RF-4  TAPS written lower between ticks let a   Moderate The room check uses the TAPS of the frame ``test=window,room``       Bench test
+         frame pass the room check at once and             snapshot, read with the position
+         write ring words that the frame in                (interface specification, section 4.5).
+         progress still read.
+   RF-5  The flow's run-time SRAM view had lost   Moderate Every SRAM input is held to 0.5 ns again  ``make sram-slew`` on each Project
+         its 0.5 ns input limit, and the release           in the flow (design plan, section 5.2).   final layout               script
+         layout read up to 1.368 ns on an SRAM
+         address pin.
+   ===== ======================================== ======== ========================================= ========================== ============
+
+3. State of the cover
 =====================
 
 A row marked bench test is covered by a run of the self-checking
@@ -130,3 +172,16 @@ routed layout (run 3 of the run record "Clock tree, routing and
 sign-off"), where no SRAM read path and no ``nco_*`` port path misses. A
 row marked not run yet waits for the ECO runs or for a placement check of
 the held-word register, which has not been written.
+
+The bench runs without delays, so ``test=reset_apb`` and
+``test=reset_core`` place the reset edge before every ``clk`` edge of an
+access but cannot show a torn access. ``make reset-access`` runs the
+synthesized netlist with a unit delay on every cell and sweeps the
+``presetn`` or ``rst_n`` edge through each cycle of an access. On the
+netlist of the frozen RTL it failed 10 of 1,548 trials, all with
+``presetn`` (a setting loaded with 0, and a coefficient written at
+another word), and on the repaired netlist it passes all of them. It
+does not show the ``rst_n`` half of RF-2, because its unit delays clear
+the response's valid bit no later than its data bits. That half rests on
+the structure of the repair alone: no run with the layout's own delays
+has been made.

@@ -142,13 +142,42 @@ def break_chain(netlist, index):
     return text, f"chain {index} cut at flop {len(flops) // 2} of {len(flops)} ({middle['name']})"
 
 
+def bridge_clear(netlist, prefix, reference):
+    """The access flops under a prefix cleared with the reset of a reference flop."""
+    flops = {instance["name"]: instance for instance in netlist.drivers.values()
+             if "CLK" in instance["pins"]}
+    owner = next((flop for name, flop in flops.items() if name.startswith(reference)), None)
+    if owner is None or "RESET_B" not in owner["pins"]:
+        raise ValueError(f"no flop {reference} with a clear")
+    clear = owner["raw"]["RESET_B"]
+    targets = sorted((flop for name, flop in flops.items() if name.startswith(prefix)),
+                     key=lambda flop: flop["span"][0], reverse=True)
+    if not targets:
+        raise ValueError(f"no flop under {prefix}")
+
+    text = netlist.text
+    for flop in targets:
+        cell = flop["cell"]
+        match = re.fullmatch(r"sky130_fd_sc_hd__dfxtp_(\d+)", cell)
+        if match:
+            cell = f"sky130_fd_sc_hd__dfrtp_{match.group(1)}"
+        elif not re.fullmatch(r"sky130_fd_sc_hd__dfrtp_\d+", cell):
+            raise ValueError(f"{flop['name']} is a {cell}")
+        pins = {pin: net for pin, net in flop["raw"].items() if pin in ("CLK", "D", "Q")}
+        pins["RESET_B"] = clear
+        text = replace(text, flop["span"], netlist.rewrite(dict(flop, cell=cell), pins))
+    return text, f"{len(targets)} flops under {prefix} cleared by {net_name(clear)}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plant one fault in a copy of a netlist.")
-    parser.add_argument("kind", choices=["invert", "tie-reset", "break-chain"])
+    parser.add_argument("kind", choices=["invert", "tie-reset", "break-chain", "bridge-clear"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--port", help="output port whose register is changed")
     parser.add_argument("--chain", type=int, help="scan chain to cut")
+    parser.add_argument("--prefix", help="instance name prefix of the flops to clear")
+    parser.add_argument("--reference", help="instance name prefix of the flop whose clear they take")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -158,8 +187,10 @@ def main():
             text, note = invert(netlist, args.port)
         elif args.kind == "tie-reset":
             text, note = tie_reset(netlist, args.port)
-        else:
+        elif args.kind == "break-chain":
             text, note = break_chain(netlist, args.chain)
+        else:
+            text, note = bridge_clear(netlist, args.prefix, args.reference)
     except (ValueError, KeyError, TypeError) as error:
         sys.exit(f"plant_fault: {args.netlist}: {error}")
 
