@@ -21,7 +21,7 @@ KIT_LEF := $(B)/kit/$(SRAM).lef
 
 .PHONY: all synth floorplan macros pins power scan global stitch place lanes \
         cts groute route final gds timing check-npc test-check-npc \
-        check-floorplan test-check-floorplan clean FORCE
+        check-floorplan test-check-floorplan sram-slew clean FORCE
 all: final
 
 # ===================================================================
@@ -34,7 +34,8 @@ all: final
 PLACE_SETTINGS := flow/settings/place.tcl flow/settings/npc_padding.tcl
 COMMON_INPUTS := flow/open.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
 
-synth_inputs     := $(sort $(wildcard rtl/*.sv)) tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
+synth_inputs     := $(sort $(wildcard rtl/*.sv)) tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk \
+                    $(KIT_LIB) $(KIT_LEF)
 synth_words      := LANES=$(LANES)
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
 macros_inputs    := flow/macros.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
@@ -67,6 +68,10 @@ $(B)/$(1).key: $(if $(2),$(B)/$(2).key) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) changed"; fi
 endef
 
+# The run-time SRAM views count in the first key, so a change to the rules
+# that make them reaches every stage of a build that has older copies.
+$(B)/synth.key: $(KIT_LIB) $(KIT_LEF)
+
 $(eval $(call stage_key,synth,))
 $(eval $(call stage_key,floorplan,synth))
 $(eval $(call stage_key,macros,floorplan))
@@ -88,19 +93,19 @@ $(eval $(call stage_key,timing,final))
 # ===================================================================
 
 # The SRAM's 0.04 ns slew limit on address and mask pins stops design
-# repair at the slow corner, so the copy drops it and the constraints
-# hold those pins to the design limit. A 0.5 ns limit on every input pin
-# took the worst SRAM input slew from 1.28 to 0.40 ns on layout E's
-# placement, but together with the and2_0 padding it left the release
-# layout 0.74 ns short on the reset recovery paths, so it is not used.
+# repair at the slow corner. Every input pin of the copy is held to
+# 0.5 ns instead, the library's default limit, which repair meets on the
+# routed layouts of all three revisions with reset recovery to spare.
+SRAM_PIN_SLEW := 0.5
 
-$(KIT_LIB): $(SRAM_LIB)
+$(KIT_LIB): $(SRAM_LIB) Makefile
 	@mkdir -p $(dir $@)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	awk '/max_transition *: *0\.04 *;/ { next } { print } \
+	    /direction *: *input *;/ { print "        max_transition : $(SRAM_PIN_SLEW) ;" }' $< > $@
 
 # The kit's SRAM LEF gives no gate area, so nets into the macro would
 # never count as antennas. Each input pin gets one.
-$(KIT_LEF): $(SRAM_LEF)
+$(KIT_LEF): $(SRAM_LEF) Makefile
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
@@ -263,6 +268,17 @@ test-check-npc:
 	@for fault in remap20369 tie_west rotated_and2; do \
 	    grep -q "$$fault" $(B)/npc_faults.txt || { echo "not caught: $$fault"; exit 1; }; done
 	@echo "check_npc caught every planted fault"
+
+# Worst routed slew into each SRAM pin class at ss, from the final layout
+# of LEVEL (as for the views). It fails on a pin above the run-time
+# view's limit and on SRAM nets that the SPEF leaves without parasitics.
+SLEW_REPORT = $(LEVEL_DIR)/reports/sram_slew.txt
+sram-slew: | $(KIT_LIB)
+	@mkdir -p $(dir $(SLEW_REPORT)); rm -f $(SLEW_REPORT)
+	@LIMIT=$(SRAM_PIN_SLEW) IN=$(LEVEL_LAST)/final.odb SPEF=$(LEVEL_LAST)/final.max.spef REPORT=$(SLEW_REPORT) \
+	    $(call layout,scripts/sram_slew.tcl,$(LEVEL_DIR)/sram_slew.log) > /dev/null 2>&1 || status=1; \
+	    if [ -f $(SLEW_REPORT) ]; then cat $(SLEW_REPORT); else tail -3 $(LEVEL_DIR)/sram_slew.log; fi; \
+	    exit $${status:-0}
 
 clean:
 	rm -rf $(B)

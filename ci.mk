@@ -127,6 +127,10 @@ SIGNOFF_LEVELS = $(DESIGN) $(addprefix $(DESIGN)_,$(ECO_LEVELS))
 # 45 to 60 minutes of each level's 65 to 90.
 SIGNOFF_CORES := 12
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv,
+# as the command asks after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 # Log and status of the views and own checks of make signoff
 SIGNOFF_CHECKS = $(BUILD)/signoff-checks
 
@@ -141,7 +145,7 @@ signoff: final ecos
 	      done; \
 	  done; \
 	  $(MAKE) --no-print-directory path-report LEVEL=$(B) || { echo "signoff: path-report FAIL"; status=1; }; \
-	  for check in floorplan floorplan-fault npc npc-fault lanes4 equiv scan-shift four-state netlist-faults \
+	  for check in floorplan floorplan-fault npc npc-fault lanes4 equiv scan-shift four-state reset-access netlist-faults \
 	               test-views-check test-pin-order-check \
 	               $(foreach level,$(ECO_LEVELS),$(level)-equiv $(level)-scan-shift $(level)-four-state); do \
 	      case " $(CI_CHECKS) " in *" $$check "*) target=ci-$$check ;; *) target=$$check ;; esac; \
@@ -152,7 +156,7 @@ signoff: final ecos
 	echo "signoff: views and own checks run beside the sign-off, log in $(SIGNOFF_CHECKS).log"; \
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml || { echo "signoff: $$level FAIL"; status=1; }; \
+	    signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$level.toml || { echo "signoff: $$level FAIL"; status=1; }; \
 	done; \
 	wait $$checks; \
 	grep '^signoff: ' $(SIGNOFF_CHECKS).log; \

@@ -23,7 +23,7 @@ define eco_level
 $(1)_B       := $(BUILD)/$(DESIGN)_$(1)
 $(1)_src_in  := eco/$(1)_rtl.patch eco/$(1)_bench.patch eco/$(1)_tests.txt $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.v model/*.sv)) \
                 design.json scripts/eco_design.py
-$(1)_synth_in := tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
+$(1)_synth_in := tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk $(KIT_LIB) $(KIT_LEF)
 $(1)_eco_in  := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(PLACE_SETTINGS) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl) \
                 flow/settings/floorplan.tcl scripts/eco_patch.py $(CORNER_INPUTS)
 
@@ -33,7 +33,7 @@ $$($(1)_B)/src.key: FORCE
 	@sha256sum $$($(1)_src_in) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) sources changed"; fi
 
-$$($(1)_B)/synth.key: $$($(1)_B)/src.key FORCE
+$$($(1)_B)/synth.key: $$($(1)_B)/src.key $(KIT_LIB) $(KIT_LEF) FORCE
 	@{ sha256sum $$($(1)_synth_in); echo 'LANES=$(LANES)'; cat $$<; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) synthesis changed"; fi
 

@@ -49,8 +49,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM view limits address and mask slew to 0.04 ns, which no cell
-# meets, so those pins are held to this design limit instead.
+# The SRAM view limits address slew to 0.04 ns, which no cell meets, so
+# sign-off holds those pins to this design limit. The flow's run-time
+# view holds every SRAM input to 0.5 ns.
 set_max_transition 1.5 [current_design]
 
 # ===================================================================

@@ -29,12 +29,13 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "$build/gwyniad_avtp/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The macro's Liberty limits address and mask slew to 0.04 ns, which no
-# cell of the kit meets; the constraints hold these pins to 1.5 ns.
+# The macro's Liberty limits address and mask slew to 0.04 ns. No cell of
+# the kit meets that on the switching address pins, which the constraints
+# hold to 1.5 ns and the flow to 0.5 ns. The mask pins are tied high and
+# meet it, so they keep the macro's limit.
 [[timing.macro_pin]]
-name   = ["u_converter.g_*.u_sram.u_macro/addr0*", "u_converter.g_*.u_sram.u_macro/addr1*",
-          "u_converter.g_*.u_sram.u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell meets"
+name   = ["u_converter.g_*.u_sram.u_macro/addr0*", "u_converter.g_*.u_sram.u_macro/addr1*"]
+reason = "the SRAM view limits address slew to 0.04 ns, which no cell of the kit meets on a switching net"
 
 # ------------------------------------------------------------------
 # Scan
