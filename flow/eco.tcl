@@ -362,9 +362,10 @@ foreach inst $new_cells {
 
 # The gaps between neighbouring SRAMs are about 60 um wide and blocked
 # on met1 to met4 on both sides, so their few tracks fill at once. A new
-# cell whose first place falls in such a gap goes to the nearer open end.
+# cell whose first place falls in such a gap goes to the nearer open end,
+# unless eco_channel is off.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($eco_channel * $dbu)}]
+set reach [expr {$eco_channel eq {} ? 0 : round($eco_channel * $dbu)}]
 set margin [expr {round(10 * $dbu)}]
 set core [$block getCoreArea]
 set macros {}
@@ -372,6 +373,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
 proc out_of_channel {inst} {
+    if {$::eco_channel eq {}} { return 0 }
     lassign [$inst getLocation] x y
     foreach box $::macros {
         if {$x < [$box xMin] - $::reach || $x > [$box xMax] + $::reach} { continue }

@@ -29,8 +29,14 @@ set eco_ripup_window 20
 set eco_setup_margin 0.15
 
 # A new cell within this distance (um) of an SRAM's side, beside it, is
-# taken to lie in a gap between SRAMs
-set eco_channel     40
+# taken to lie in a gap between SRAMs and is moved out of it. Off ({})
+# for ECO 1: the adder tree's sum registers and the output registers that
+# its patch joins lie in the gap between coefficient banks 2 and 3, and
+# its 204 cells moved out of the gap put some 200 um of wire on each end
+# of the rounding chain (-11.2 ns routed, -2.9 ns after repair). Left in
+# the gap, the patch routed clean and met timing (ECO stage trials,
+# section 10).
+set eco_channel     [expr {$::env(ECO_PREFIX) eq "eco1" ? {} : 40}]
 
 # Setup margin of the repair on extracted routes. Sign-off's timer read
 # long paths up to 0.14 ns slower than the flow's, so a little is kept.
