@@ -288,23 +288,25 @@ under 0.2 mm (0.1 ns), and the remaining 2.9 ns is margin against the
 SRAM model. Nothing else is allowed in the path.
 
 The macro's view characterizes its inputs up to a slew of 0.04 ns, which
-no cell of the kit meets on these nets. The flow holds every SRAM input
-pin to 0.5 ns, the library's own default limit, and reads the delays
-beyond the tables by extrapolation, so they are estimates too. The
-worst slew into each pin class on the routed layout at the slow corner
-is given below (run C4 of the run record "Closure of the base layout
-flow").
+no cell of the kit meets on a switching net. The flow holds every SRAM
+input pin to 0.5 ns, the library's own default limit, and reads the
+delays beyond the tables by extrapolation, so they are estimates too.
+Sign-off holds the address pins to the design limit of 1.5 ns instead of
+the view's, and the mask pins, which are tied high, to the view's own
+0.04 ns. The worst slew into each pin class on the routed base layout at
+the slow corner is given below (run S1 of the run record "SRAM input
+slew"). Both ECO revisions read the same figures within 0.013 ns.
 
 .. table:: SRAM input pin slew, routed, ss
 
    ========== ====== ========== =================================
    Class      Pins   Worst (ns) Pin
    ========== ====== ========== =================================
-   Address    216    0.387      ring bank 6, ``addr1[5]``
-   Mask       48     0.001      held constant
-   Data in    384    0.396      coefficient bank 3, ``din0[3]``
-   Control    36     0.343      coefficient bank 1, ``csb1``
-   Clock      24     0.211      ring bank 4, ``clk1``
+   Address    216    0.366      ring bank 5, ``addr0[4]``
+   Mask       48     0.001      tied high
+   Data in    384    0.383      coefficient bank 1, ``din0[19]``
+   Control    36     0.323      ring bank 5, ``csb1``
+   Clock      24     0.276      coefficient bank 2, ``clk1``
    ========== ====== ========== =================================
 
 5.3 Wire and register stages
