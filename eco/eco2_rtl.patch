@@ -53,17 +53,31 @@ diff -ru a/rtl/gw_regs.sv b/rtl/gw_regs.sv
        end
      end
    end
-@@ -388,8 +393,8 @@
-       3'd0: stream_data[18:0] = stream_cfg[stream_sel];
-       3'd1: stream_data[15:0] = {st_expected[8*stream_sel +: 8], 1'b0,
-                                  st_pending[stream_sel], drained[stream_sel],
--                                 underrun[stream_sel], 1'b0, st_tu[stream_sel],
--                                 st_state[2*stream_sel +: 2]};
-+                                 underrun[stream_sel], tu_seen[stream_sel],
-+                                 st_tu[stream_sel], st_state[2*stream_sel +: 2]};
-       3'd2: stream_data       = nco_nominal[32*stream_sel +: 32];
-       3'd3: stream_data       = st_nco_word[32*stream_sel +: 32];
-       3'd4: stream_data       = st_integrator[32*stream_sel +: 32];
+@@ -409,6 +414,7 @@
+   logic        stage_stream;
+   logic [31:0] stage_global;
+   logic [31:0] stage_stream_data;
++  logic        stage_tu_seen;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) stage_valid <= 1'b0;
+@@ -422,6 +428,7 @@
+       stage_stream      <= in_stream;
+       stage_global      <= global_data;
+       stage_stream_data <= stream_data;
++      stage_tu_seen     <= stream_reg == 3'd1 && tu_seen[stream_sel];
+     end
+   end
+ 
+@@ -434,7 +441,7 @@
+     if (stage_valid) begin
+       acc_error <= stage_error;
+       if (stage_error || stage_write) acc_rdata <= '0;
+-      else if (stage_stream)          acc_rdata <= stage_stream_data;
++      else if (stage_stream)          acc_rdata <= stage_stream_data | {28'd0, stage_tu_seen, 3'd0};
+       else                            acc_rdata <= stage_global;
+     end else if (coef_ack) begin
+       acc_error <= 1'b0;
 diff -ru a/rtl/gw_stream_ctl.sv b/rtl/gw_stream_ctl.sv
 --- a/rtl/gw_stream_ctl.sv
 +++ b/rtl/gw_stream_ctl.sv
