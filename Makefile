@@ -18,6 +18,9 @@ SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_2
 SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 KIT_LIB := $(B)/kit/$(SRAM)_TT_1p8V_25C.lib
 KIT_LEF := $(B)/kit/$(SRAM).lef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+KIT_CELLS := $(B)/kit/sky130_fd_sc_hd_merged.lef
 
 .PHONY: all synth floorplan macros pins power scan global stitch place lanes \
         cts groute route final gds timing check-npc test-check-npc \
@@ -35,7 +38,7 @@ PLACE_SETTINGS := flow/settings/place.tcl flow/settings/npc_padding.tcl
 COMMON_INPUTS := flow/open.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk
 
 synth_inputs     := $(sort $(wildcard rtl/*.sv)) tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk \
-                    $(KIT_LIB) $(KIT_LEF)
+                    $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 synth_words      := LANES=$(LANES)
 floorplan_inputs := flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
 macros_inputs    := flow/macros.tcl flow/settings/floorplan.tcl $(COMMON_INPUTS)
@@ -70,7 +73,7 @@ endef
 
 # The run-time SRAM views count in the first key, so a change to the rules
 # that make them reaches every stage of a build that has older copies.
-$(B)/synth.key: $(KIT_LIB) $(KIT_LEF)
+$(B)/synth.key: $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 
 $(eval $(call stage_key,synth,))
 $(eval $(call stage_key,floorplan,synth))
@@ -109,18 +112,27 @@ $(KIT_LEF): $(SRAM_LEF) Makefile
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The kit's cell LEF omits a few li1-to-met1 contacts that its cells'
+# layouts hold, such as the one on the left li1 of sdfstp's SET_B. The
+# router put its own contact 0.13 um beside that one, and the two merged
+# into a 0.30 um contact (rule ct.1_b, at most 0.17 um) on three flops of
+# the base. The copy lists each such contact as an obstruction.
+$(KIT_CELLS): $(CELL_LEF) $(CELL_GDS) scripts/cell_lef_cuts.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_lef_cuts.py $(CELL_LEF) $(CELL_GDS) $@
+
 # ===================================================================
 # Synthesis
 # ===================================================================
 
 synth: $(B)/synth/netlist.v
 
-$(B)/synth/netlist.v: $(B)/synth.key | $(KIT_LIB) $(KIT_LEF)
+$(B)/synth/netlist.v: $(B)/synth.key | $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 	$(call synthesize,$(LANES),$(B)/synth) > $(B)/synth.log 2>&1 || { tail -20 $(B)/synth.log; exit 1; }
 	@grep -h '^cells\|^registers\|^area' $(B)/synth/results.txt
 
 # Both accepted lane counts, for the choice of LANES.
-lanes: | $(KIT_LIB) $(KIT_LEF)
+lanes: | $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 	$(call synthesize,8,$(B)/lanes8) > $(B)/lanes8.log 2>&1
 	$(call synthesize,4,$(B)/lanes4) > $(B)/lanes4.log 2>&1
 	@for lanes in 8 4; do printf 'LANES=%s ' $$lanes; \
@@ -142,7 +154,7 @@ pins:      $(B)/pins.odb
 power:     $(B)/power.odb
 scan:      $(B)/scan.odb
 
-$(B)/floorplan.odb: $(B)/floorplan.key | $(B)/synth/netlist.v $(KIT_LIB) $(KIT_LEF)
+$(B)/floorplan.odb: $(B)/floorplan.key | $(B)/synth/netlist.v $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 	env -u IN NETLIST=$(B)/synth/netlist.v OUT=$(B)/floorplan \
 	    $(call layout,flow/floorplan.tcl,$(B)/floorplan.log) > /dev/null 2>&1 \
 	    || { tail -20 $(B)/floorplan.log; exit 1; }

@@ -23,7 +23,7 @@ define eco_level
 $(1)_B       := $(BUILD)/$(DESIGN)_$(1)
 $(1)_src_in  := eco/$(1)_rtl.patch eco/$(1)_bench.patch eco/$(1)_tests.txt $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.v model/*.sv)) \
                 design.json scripts/eco_design.py
-$(1)_synth_in := tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk $(KIT_LIB) $(KIT_LEF)
+$(1)_synth_in := tools/synth.tcl flow/settings/common.tcl constraints/func.sdc tools/tools.mk $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 $(1)_eco_in  := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(PLACE_SETTINGS) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl) \
                 flow/settings/floorplan.tcl scripts/eco_patch.py $(CORNER_INPUTS)
 
@@ -33,7 +33,7 @@ $$($(1)_B)/src.key: FORCE
 	@sha256sum $$($(1)_src_in) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) sources changed"; fi
 
-$$($(1)_B)/synth.key: $$($(1)_B)/src.key $(KIT_LIB) $(KIT_LEF) FORCE
+$$($(1)_B)/synth.key: $$($(1)_B)/src.key $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS) FORCE
 	@{ sha256sum $$($(1)_synth_in); echo 'LANES=$(LANES)'; cat $$<; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key: $(1) synthesis changed"; fi
 
@@ -57,7 +57,7 @@ $$($(1)_B)/src/applied: $$($(1)_B)/src.key
 	@touch $$@
 
 # Synthesis of the patched RTL
-$$($(1)_B)/synth/netlist.v: $$($(1)_B)/synth.key | $$($(1)_B)/src/applied $(KIT_LIB) $(KIT_LEF)
+$$($(1)_B)/synth/netlist.v: $$($(1)_B)/synth.key | $$($(1)_B)/src/applied $(KIT_LIB) $(KIT_LEF) $(KIT_CELLS)
 	$$(call synthesize,$(LANES),$$($(1)_B)/synth,$$($(1)_B)/src/rtl) > $$($(1)_B)/synth.log 2>&1 \
 	    || { tail -20 $$($(1)_B)/synth.log; exit 1; }
 	@grep -h '^cells\|^registers' $$($(1)_B)/synth/results.txt

@@ -144,7 +144,7 @@ detailed_placement
 # Trees below the taps, and pclk
 # -------------------------------------------------------------------
 
-clock_tree_synthesis
+clock_tree_synthesis -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # -------------------------------------------------------------------

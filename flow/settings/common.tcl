@@ -11,14 +11,15 @@ set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set pdk_cells     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set pdk_srams     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
+# The cell LEF and the SRAM views are run-time copies. The cell LEF lists
+# the contacts that the kit's omits. The SRAM LEF gives each input pin a
+# gate area, which the kit's lacks, so antenna repair protects them. The
+# SRAM Liberty holds every input pin to 0.5 ns in place of the 0.04 ns
+# limit on its address and mask pins, which no cell can meet.
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
-set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lef      $::env(DESIGN_BUILD)/kit/sky130_fd_sc_hd_merged.lef
 set sram_master   sky130_sram_2kbyte_1rw1r_32x512_8
 
-# The SRAM views are run-time copies. The LEF gives each input pin a
-# gate area, which the kit's lacks, so antenna repair protects them. The
-# Liberty drops the 0.04 ns pin slew limit, which no cell can meet; the
-# SDC sets the limit on those pins instead.
 set sram_lef      $::env(DESIGN_BUILD)/kit/$sram_master.lef
 set slow_lib      $pdk_cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib      $pdk_cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
