@@ -19,8 +19,11 @@ set eco_hold_margin 0.05
 set eco_padding     2
 
 # Signal nets of base cells within this distance of a new cell (um) are
-# routed again with the patch.
-set eco_ripup_window 20
+# routed again with the patch. 5 um for ECO 2: at 20 um its stage routed
+# 6,400 base nets again, and a base net into a stream's packet clock gate
+# came back longer (-0.015 ns at ss); at 5 um it read +0.088 ns after
+# repair with 157 cells added (ECO stage trials, section 10).
+set eco_ripup_window [expr {$::env(ECO_PREFIX) eq "eco1" ? 20 : 5}]
 
 # Setup margin of the patch's repair on placed wires, for the detours that
 # its nets take through the crowded south band once routed. At 0.5 ns the
