@@ -460,3 +460,76 @@ ECO 1's stage is unchanged by these settings (each is off for it): at
    T21   ECO 2    115        0          -0.413   as T20, first places of T19
    ===== ======== ========== ========== ======== ================================
 
+
+10. The repaired base (T22-T32)
+===============================
+
+The RTL repairs of the interface specification, section 13, and the
+0.5 ns SRAM input limit (run record "SRAM input slew") gave a new base
+placement, and both ECO stages missed timing on it with the settings of
+section 9: ECO 1 read -11.190 ns once routed and -2.908 ns after repair,
+and ECO 2 -0.592 ns. Trials T22 to T29 ran the ECO stage by hand on the
+routed base of run S1 (the patch scripts of ``make ecos``, 4 to 6
+threads; results do not depend on the count), T30 through ``make eco2``.
+
+ECO 1. On this base the adder tree's sum registers and the output
+registers that its patch joins lie in the 60 um gap between coefficient
+banks 2 and 3, where the tdm ports' registers also sit. The stage moved
+204 of the patch's 289 cells out of the gap to its north end, some
+200 um from both ends of the rounding chain::
+
+        3    0.455    0.510    0.471    7.102 v eco1_inverter11/Y (sky130_fd_sc_hd__inv_8)
+        2    0.315    0.823    0.837   15.638 ^ load_slew57389/X (sky130_fd_sc_hd__clkbuf_8)
+                                       -2.908   slack (VIOLATED)
+
+With ``eco_channel`` off for ECO 1 (T23) the patch stayed beside its
+registers, routed with 0 violations after one repair round, and the
+timing stage read +0.022 ns setup at ss with 387 cells added and none
+moved (572 on the old base).
+
+ECO 2. Its worst path is the base's stream data read path from
+``acc_addr`` into ``u_regs.stage_stream_data[3]``, which has +0.254 ns in
+the base; the patch's gate for TU_SEEN (an ``a21o_1``, 0.33 ns) stood at
+its end, and rerouting the base nets near the patch lengthened one of
+its 0.8 mm wires (0.237 to 0.312 pF). Keeping ECO 2's cells in the gaps
+(T24), ECO 1's placement weights (T25) and freeing the critical base
+cells for sizing (T28) changed nothing; a ripup window of 1 or 5 um took
+it to -0.374 and -0.299 ns (T26, T27). A routed repair free to move the
+registers' clocks (T29) met it, +0.052 ns with 234 cells, but it moves
+base clocks, so the patch itself was changed instead (T30): the selected
+TU_SEEN bit is registered beside the first read stage in the access
+cycle and ORed into ``acc_rdata``, so no new gate stands on the read
+multiplexer's path. T30 read +0.050 ns setup at ss and +0.091 ns hold at
+ff with the stage's own settings, 204 cells added and none moved.
+
+The base itself then changed for its clock slew and a contact rule
+(commit ``c0ca366``). On that base ECO 1 read +0.074 ns, and ECO 2
+-0.015 ns at stream 6's packet clock gate, whose enable comes from the
+base's position adder and ends on a base net that the stage had routed
+again. With a 5 um ripup window (T31) ECO 2 read +0.088 ns after two
+repair rounds, with 157 cells added; a routed repair free to move clocks
+(T32) stayed at -0.013 ns. The ECO figures of the release are in the run
+record "Release sign-off attempts".
+
+.. table:: ECO trials T22-T32 on the repaired base (flow at ss)
+
+   ===== ======== ========== ========== ======== ====================================
+   Trial Level    Cells      Base cells Setup    Change
+                  added      moved      (ns, ss)
+   ===== ======== ========== ========== ======== ====================================
+   T22   ECO 1    547        0          -2.908   settings of section 9
+   T23   ECO 1    387        0          +0.022   eco_channel off; kept
+   T24   ECO 2    158        0          -0.581   eco_channel off
+   T25   ECO 2    123        0          -0.590   ECO 1's weights, no anchors
+   T26   ECO 2    158        0          -0.374   ripup window 1 um
+   T27   ECO 2    158        0          -0.299   ripup window 5 um
+   T28   ECO 2    159        0          -0.304   as T27, critical base cells free
+   T29   ECO 2    234        0          +0.052   as T27, repair may move clocks
+   T30   ECO 2    204        0          +0.050   TU_SEEN at the response; kept
+   T31   ECO 2    157        0          +0.088   final base, ripup window 5 um; kept
+   T32   ECO 2    232        0          -0.013   final base, repair may move clocks
+   ===== ======== ========== ========== ======== ====================================
+
+T24 to T29 ran on a working tree with trial switches that was not
+committed; T24 to T29, T31 and T32 give the last repair round of the
+stage log, the others the timing stage's.
