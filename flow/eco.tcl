@@ -557,6 +557,7 @@ proc kept_leaf {net} {
 
 set chain_added [dict create]
 set leaf_added [dict create]
+set upsized {}
 foreach entry $new_registers {
     lassign $entry inst clock
     set clock [string map {port:clk port:clk} $clock]
@@ -610,6 +611,27 @@ foreach entry $new_registers {
 
 dict for {leaf added} $leaf_added {
     puts [format "eco: clock leaf %s takes %d new flops, %d sinks" $leaf $added [leaf_sinks [$block findNet $leaf]]]
+}
+
+# A leaf driver that takes new flops is given the next drive strength
+# where eco_leaf_upsize is set, so that its slew keeps to the limit. It
+# stays in its place unless the wider cell needs the room beside it.
+if {$eco_leaf_upsize} {
+    dict for {leaf added} $leaf_added {
+        set net [$block findNet $leaf]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(sky130_fd_sc_hd__(?:clk)?(?:buf|inv))_(\d+)$} $name -> family drive]} { continue }
+            set stronger [$db findMaster ${family}_[expr {2 * $drive}]]
+            if {$stronger eq "NULL"} { continue }
+            $inst swapMaster $stronger
+            $inst setPlacementStatus PLACED
+            lappend upsized $inst
+            puts [format "eco: leaf driver %s from %s to %s" [$inst getName] $name [$stronger getName]]
+        }
+    }
 }
 
 # Chain report of the revision, from the base's
@@ -690,7 +712,8 @@ puts "eco: $isolated base nets read through a buffer of their own"
 proc legalize_new {} {
     set held {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $::start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && $inst ni $::upsized} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }

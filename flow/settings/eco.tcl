@@ -54,6 +54,12 @@ set eco_routed_margin 0.05
 set eco_leaf_new    4
 set eco_leaf_sinks  24
 
+# Leaf drivers that take new flops get the next drive strength (1) or
+# keep theirs (0). ECO 2's register flops joined a buf_4 leaf whose input
+# already had 0.27 ns of slew at ss, and its pins reached 177.8 ps at tt
+# at sign-off, against 150. ECO 1's leaves stayed within the limit.
+set eco_leaf_upsize [expr {$::env(ECO_PREFIX) eq "eco1" ? 0 : 1}]
+
 # Weight of a base net's pins in a new cell's first place, against 1 for
 # a net of the patch alone. With equal weights ECO 2's eight update_due
 # gates sat 200 to 300 um west of their registers, pulled by the new
