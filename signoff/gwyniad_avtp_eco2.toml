@@ -22,17 +22,21 @@ gds   = "$build/gwyniad_avtp_eco2/final/final.gds"
 # ------------------------------------------------------------------
 
 # The revision starts from the routed base layout. Pins, pin order,
-# outline and the places of the base cells are kept.
+# outline and the places of the base cells are kept, but for the four
+# clock leaf drivers that the stage upsizes and moves.
 [frozen]
 start  = "$build/gwyniad_avtp/final/final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
+except = ["clkbuf_leaf_0__000852_", "clkbuf_leaf_2__000853_", "clkbuf_leaf_46_clock_spine_3_3_1_clk",
+          "clkbuf_leaf_57_clock_spine_3_3_1_clk"]
+reason = "leaf drivers of the clock tree that take new flops get the next drive strength, and four of them move up to 6 um to fit"
 
 # ------------------------------------------------------------------
 # Patch size
 # ------------------------------------------------------------------
 
-# Base cells are locked while the new cells are legalized, so no cell
-# moves and the cells added are the whole patch.
+# Base cells are locked while the new cells are legalized, but for the
+# upsized leaf drivers, and the cells added are the whole patch.
 [[goal]]
 figure = "cells_added"
 max    = 300
