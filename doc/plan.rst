@@ -598,6 +598,8 @@ block's.
 ``clk`` enters at the centre of the north edge, runs down through the
 centre gap of the ring row to a spine along the middle of the middle band
 (y about 685 um), and is built below the spine taps by the tree builder.
+A leaf's registers span at most 150 um, which keeps every register clock
+pin within the 150 ps slew limit at tt (141 ps on the base at sign-off).
 The SRAM clock pins are balanced against the registers that they talk to,
 ``clk0`` of each ring bank against its write registers at the north end,
 ``clk1`` against its address and capture registers at the south end, and
@@ -771,9 +773,11 @@ inputs and the loads of their outputs, a base net's pins weighing four
 times those of a net of the patch alone: a base cone's arrival is late,
 a new register's output leaves at the clock edge. With equal weights,
 ECO 2's update enable gates sat 200 to 300 um from their registers,
-pulled by the new flops beside the parser. A cell whose first place falls in one of
-the 60 um gaps between SRAMs, which are blocked on met1 to met4 on both
-sides, goes to the nearer open end of the gap. A gate on a changed
+pulled by the new flops beside the parser. In ECO 2 a cell whose first
+place falls in one of the 60 um gaps between SRAMs, which are blocked on
+met1 to met4 on both sides, goes to the nearer open end of the gap; ECO
+1's patch stays in the gap between coefficient banks 2 and 3, where the
+registers that it joins lie. A gate on a changed
 input's present net starts at that input's register, where the present
 net's driver already sits. An input that reads a
 buffered base net (a reset or a select) is moved to the tree's nearest
@@ -785,12 +789,14 @@ root (the ``clk`` port or the RTL's clock gate) whose leaf has taken
 fewer than four new flops and has fewer than 24 pins, starts beside that
 flop and enters its scan chain just ahead of it. Joined by nearness
 alone, ECO 1 put 18 of its 23 new flops on one leaf of 16 pins, and that
-leaf's slew at tt reached 206.6 ps against the limit of 150 ps. The patch's cells are sized and buffered on
+leaf's slew at tt reached 206.6 ps against the limit of 150 ps. In ECO 2
+each leaf driver that takes new flops gets the next drive strength and
+may move a few microns to fit. The patch's cells are sized and buffered on
 placed wires with every base cell and net held, and again on extracted
 wires after routing. Both repairs only size and buffer the patch: they
 move no cell, copy no gate, rebuild no logic and leave the clock tree
 as it is, so that the base keeps its places. Routing is incremental, with the nets of base cells
-within 20 um of a new cell routed again, and the diodes, fill and final
+within 20 um (ECO 1) or 5 um (ECO 2) of a new cell routed again, and the diodes, fill and final
 views follow as for the base.
 
 13.3 ECO 1 timing

@@ -461,7 +461,7 @@ ECO 1's stage is unchanged by these settings (each is off for it): at
    ===== ======== ========== ========== ======== ================================
 
 
-10. The repaired base (T22-T32)
+10. The repaired base (T22-T35)
 ===============================
 
 The RTL repairs of the interface specification, section 13, and the
@@ -508,10 +508,23 @@ The base itself then changed for its clock slew and a contact rule
 base's position adder and ends on a base net that the stage had routed
 again. With a 5 um ripup window (T31) ECO 2 read +0.088 ns after two
 repair rounds, with 157 cells added; a routed repair free to move clocks
-(T32) stayed at -0.013 ns. The ECO figures of the release are in the run
-record "Release sign-off attempts".
+(T32) stayed at -0.013 ns.
 
-.. table:: ECO trials T22-T32 on the repaired base (flow at ss)
+ECO 2's whole sign-off of T31 then failed clock slew at tt (177.84 ps at
+``u_regs.tu_seen[4]/CLK``, against 150). Its four register flops had
+joined a ``buf_4`` leaf of the scheduler's ``rel_pos`` registers whose
+input slew is 0.27 ns at ss, and the leaf's pins read 0.30 ns at ss with
+seven loads, against 0.163 ns with three. Two new flops a leaf at most
+(T34) and no new flop on a leaf slow on the base (T35, 0.19 ns at ss)
+left the same leaf at 0.32 and 0.30 ns, since that leaf was not slow
+before. In T33 each leaf driver that takes new flops gets the next drive
+strength (ten inverters and buffers) and may move to make room: the
+worst register clock pin reads 0.251 ns at ss, the base's own worst,
+with +0.059 ns setup and +0.024 ns hold, 247 cells added and 4 moved.
+The ECO figures of the release are in the run record "Release sign-off
+attempts".
+
+.. table:: ECO trials T22-T35 on the repaired base (flow at ss)
 
    ===== ======== ========== ========== ======== ====================================
    Trial Level    Cells      Base cells Setup    Change
@@ -528,8 +541,11 @@ record "Release sign-off attempts".
    T30   ECO 2    204        0          +0.050   TU_SEEN at the response; kept
    T31   ECO 2    157        0          +0.088   final base, ripup window 5 um; kept
    T32   ECO 2    232        0          -0.013   final base, repair may move clocks
+   T33   ECO 2    247        4          +0.059   T31 with leaf drivers upsized; kept
+   T34   ECO 2    153        0          +0.072   T31, two new flops a leaf (slew 0.32)
+   T35   ECO 2    155        0          +0.041   T31, no flop on slow leaves (slew 0.30)
    ===== ======== ========== ========== ======== ====================================
 
 T24 to T29 ran on a working tree with trial switches that was not
-committed; T24 to T29, T31 and T32 give the last repair round of the
-stage log, the others the timing stage's.
+committed, and so did T34 and T35; T24 to T29, T31 and T32 give the last
+repair round of the stage log, the others the timing stage's.

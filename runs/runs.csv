@@ -24,3 +24,6 @@ eco_8c33cac_eco2_whole,8,whole sign-off of ECO 2 (SIGNOFF FAIL on three stale pe
 release5_base,8,whole sign-off in make signoff (SIGNOFF PASS; run time is the sign-off's),78305,779780,4828.16 x 1610.24,54.9,0.102,0.00,0.038,0,0,72,41b8537
 release5_eco1,8,whole sign-off in make signoff (SIGNOFF OPEN: goals; 572 added; 0 moved),78886,784507,4828.16 x 1610.24,54.9,0.082,0.00,0.041,0,0,78,41b8537
 release5_eco2,8,whole sign-off by hand on the release build after make signoff (SIGNOFF OPEN: slack; recovery -0.006 on 3 pins; data paths +0.158; 282 added; 0 moved),78600,782364,4828.16 x 1610.24,,-0.006,-0.02,0.035,0,0,76,903d47c
+release6_base_first,8,whole sign-off by hand (SIGNOFF FAIL: drc ct.1_b on 3 contacts; clock slew 160.5 ps at tt),,,4828.16 x 1610.24,,0.074,0.00,0.101,0,6,36,bf3f0c3
+release6_base,8,whole sign-off by hand with --record (SIGNOFF PASS),80961,789609,4828.16 x 1610.24,55.0,0.192,0.00,0.020,0,0,32,c0ca366
+release6_eco1,8,whole sign-off by hand with --record (SIGNOFF OPEN: goals; 387 added; 0 moved),81348,792306,4828.16 x 1610.24,55.0,0.191,0.00,0.022,0,0,34,a39757e
