@@ -462,9 +462,9 @@ The chip's clock tree must allow for the delay from each clock pin to the
 block's registers. The figures below are the rising-edge clock tree
 paths of each revision's timing models (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at an ideal transition on the pin, without
-derate. They come from the views of release attempt 5 (run record
-"Release sign-off attempts", section 8): the base and ECO 1 built from
-commit ``41b8537``, ECO 2 from ``52af857``. ``make clock-insertion``
+derate. They come from the views of release attempt 6 (run record
+"Release sign-off attempts", section 9): the base built from commit
+``c0ca366``, ECO 1 from ``a39757e`` and ECO 2 from ``bbe6124``. ``make clock-insertion``
 (``scripts/clock_insertion.py``) wrote the table from those models. The
 corners are those of section 8.1. The skew is the spread inside the
 block, and the models' setup and hold arcs already include it.
@@ -474,34 +474,33 @@ block, and the models' setup and hold arcs already include it.
    ================= ======== ====== ============ ============ =========
    Level             Clock    Corner Minimum (ns) Maximum (ns) Skew (ns)
    ================= ======== ====== ============ ============ =========
-   gwyniad_avtp      ``clk``  ss     5.029        6.065        1.037
-   gwyniad_avtp      ``clk``  tt     2.767        3.277        0.510
-   gwyniad_avtp      ``clk``  ff     1.844        2.119        0.275
-   gwyniad_avtp      ``pclk`` ss     0.505        0.514        0.010
-   gwyniad_avtp      ``pclk`` tt     0.292        0.298        0.006
-   gwyniad_avtp      ``pclk`` ff     0.207        0.211        0.005
-   gwyniad_avtp_eco1 ``clk``  ss     5.049        6.062        1.013
-   gwyniad_avtp_eco1 ``clk``  tt     2.778        3.274        0.496
-   gwyniad_avtp_eco1 ``clk``  ff     1.850        2.117        0.268
-   gwyniad_avtp_eco1 ``pclk`` ss     0.505        0.514        0.010
-   gwyniad_avtp_eco1 ``pclk`` tt     0.292        0.298        0.006
-   gwyniad_avtp_eco1 ``pclk`` ff     0.207        0.211        0.005
-   gwyniad_avtp_eco2 ``clk``  ss     5.030        6.095        1.065
-   gwyniad_avtp_eco2 ``clk``  tt     2.767        3.293        0.526
-   gwyniad_avtp_eco2 ``clk``  ff     1.844        2.128        0.284
-   gwyniad_avtp_eco2 ``pclk`` ss     0.505        0.514        0.010
-   gwyniad_avtp_eco2 ``pclk`` tt     0.292        0.298        0.006
-   gwyniad_avtp_eco2 ``pclk`` ff     0.207        0.211        0.005
+   gwyniad_avtp      ``clk``  ss     4.978        5.821        0.843
+   gwyniad_avtp      ``clk``  tt     2.765        3.177        0.411
+   gwyniad_avtp      ``clk``  ff     1.847        2.079        0.233
+   gwyniad_avtp      ``pclk`` ss     0.457        0.462        0.005
+   gwyniad_avtp      ``pclk`` tt     0.264        0.271        0.008
+   gwyniad_avtp      ``pclk`` ff     0.186        0.195        0.008
+   gwyniad_avtp_eco1 ``clk``  ss     4.982        5.821        0.839
+   gwyniad_avtp_eco1 ``clk``  tt     2.765        3.177        0.412
+   gwyniad_avtp_eco1 ``clk``  ff     1.848        2.079        0.231
+   gwyniad_avtp_eco1 ``pclk`` ss     0.457        0.462        0.005
+   gwyniad_avtp_eco1 ``pclk`` tt     0.264        0.271        0.008
+   gwyniad_avtp_eco1 ``pclk`` ff     0.186        0.195        0.008
+   gwyniad_avtp_eco2 ``clk``  ss     4.979        5.870        0.891
+   gwyniad_avtp_eco2 ``clk``  tt     2.766        3.204        0.438
+   gwyniad_avtp_eco2 ``clk``  ff     1.847        2.094        0.247
+   gwyniad_avtp_eco2 ``pclk`` ss     0.457        0.462        0.005
+   gwyniad_avtp_eco2 ``pclk`` tt     0.264        0.272        0.008
+   gwyniad_avtp_eco2 ``pclk`` ff     0.186        0.195        0.008
    ================= ======== ====== ============ ============ =========
 
 The delay grows with the transition at the pin, and the models give it
 as a table over that transition. With the driving cell of the block's
 constraints on the pin, the sign-off's mean clock arrival at the block's
-registers, from which the port budgets count, is 5.673 ns (``clk``) and
-0.703 ns (``pclk``) at ss and 2.081 ns and 0.278 ns at ff for the base,
-and 5.684, 0.703, 2.085 and 0.278 ns for ECO 1 (whole sign-offs of
-release attempt 5). ECO 2's, from its whole sign-off at ``903d47c``,
-are 5.689, 0.703, 2.085 and 0.278 ns.
+registers, from which the port budgets count, is 5.632 ns (``clk``) and
+0.692 ns (``pclk``) at ss and 2.064 ns and 0.279 ns at ff for the base,
+5.636, 0.692, 2.066 and 0.279 ns for ECO 1, and 5.655, 0.692, 2.070 and 0.279 ns for ECO 2
+(whole sign-offs of release attempt 6).
 
 10. Scan
 ========

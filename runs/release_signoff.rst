@@ -566,3 +566,179 @@ none moved) and the record passed against the figures written above.
 In the same working session ECO 1's stage was built again at
 ``52af857`` in the trials' build (four threads): the same final DEF,
 MD5 ``7cf04e06...``, as the release build's at ``41b8537``.
+
+9. Attempt 6
+============
+
+Attempt 6 is the first on the repaired RTL (interface specification,
+section 13) with the 0.5 ns limit on every SRAM input pin (run record
+"SRAM input slew"). Every level was built anew with ``make final
+timing``, ``make ecos`` and ``make eco2`` (section 9.8 says from what),
+and each whole sign-off ran by hand with the command of ``make signoff``
+(``signoff run -j N --record``), one at a time, from a checkout of the
+commit named. The flow takes about 5 minutes for the base and 9 more for
+both ECO stages on 8 threads.
+
+9.1 Base at ``bf3f0c3``
+-----------------------
+
+The first whole sign-off of the new base (run S1 of the SRAM record)
+ran from 01:44 to 02:20 UTC and failed two checks of 29::
+
+   SIGNOFF FAIL gwyniad_avtp (not signed off): 27 passed; failed: drc, clocks
+
+   fail slew/func/tt_025C_1v80: 160.53 ps (at most 150), u_media.g_stream[4].u_stream_ctl.packet_index[6]$_DFF_P_/CLK; 25 of 10708 pins over
+   fail rule/ct.1_b: 6 of 'ct.1_b : maximum length of mcon : 0.17um' at (1038.33, 784.98) ...
+
+The tree builder had put five of stream 4's packet registers, 420 um
+apart, on one leaf. At three ``sdfstp_1`` flops the router had put its
+own li1-to-met1 contact 0.13 um beside the one that the cell's layout
+holds on the left li1 of SET_B, which the kit's LEF omits, and the two
+merged into a 0.30 um contact. Commit ``c0ca366`` bounds a leaf's span
+to 150 um and gives the router a cell LEF that lists each such contact
+as an obstruction (23 contacts in 22 cells); the new GDS holds no
+contact longer than 0.17 um, and the worst register clock pin reads
+0.250 ns at ss in the flow, against 0.272 ns.
+
+9.2 Base at ``c0ca366``
+-----------------------
+
+The flow's timing stage read setup +0.167 ns and recovery +0.92 ns at
+ss, and hold +0.023 ns at ff (``s_axis_tdata`` input paths), with 0
+router violations. The whole sign-off ran from 02:40 to 03:13 UTC (32
+minutes) and ended in::
+
+   SIGNOFF PASS gwyniad_avtp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.192 ns at ss (the worst of setup and recovery), hold
++0.020 ns at ff and +0.025 ns at tt, clock slew 141.0 ps at tt, clock
+skew 0.925 ns, IR drop 0.055 %, power 196.1 mW, 60,686 synthesized and
+80,961 placed cells, DRC (1,934 s) and LVS clean, and every gate-level
+bench run passed. The run wrote its figures to ``runs/signoff.csv``
+(record: not compared). While it ran, the checkout was moved to
+``a39757e``, which changes only ECO stage settings, run records and the
+pending list, none of which the base's checks read.
+
+9.3 ECO 1 at ``a39757e``
+------------------------
+
+ECO 1's stage (``eco_channel`` off, run record "ECO stage trials",
+section 10) read +0.074 ns setup and +0.74 ns recovery at ss and
++0.023 ns hold at ff in the flow, 386 cells added and none moved, 0
+router violations. A ``--only`` run of its slack, electrical, clocks,
+frozen, goals, placement, routing, antenna, equiv and rtl checks (02:53
+to 03:01 UTC) passed every item but the cell goal. The whole sign-off
+ran from 03:34 to 04:08 UTC (34 minutes) and ended in::
+
+   SIGNOFF OPEN gwyniad_avtp_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+   fail cells_added: 387 (at most 300) [open: 386 against 300 in the flow ...]
+
+with setup +0.191 ns at ss, hold +0.022 ns at ff and +0.027 ns at tt,
+clock slew 141.0 ps, clock skew 0.912 ns, port skew 0.379 ns, IR drop
+0.055 %, power 196.3 mW, 60,981 synthesized and 81,348 placed cells, 387
+cells added and none moved or resized, DRC (2,049 s) and LVS clean.
+Later commits change ECO 1's stage only by settings that are off for it
+(``eco_ripup_window`` stays 20 um, ``eco_leaf_upsize`` 0); ECO 1 built
+again at ``bbe6124`` in another build gave the final DEF MD5 ``f067f434...``,
+against the same for the signed-off layout.
+
+9.4 ECO 2 at ``585840b``
+------------------------
+
+ECO 2's stage (TU_SEEN at the response register, 5 um ripup window;
+run record "ECO stage trials", section 10) read +0.082 ns setup and
++0.92 ns recovery at ss and +0.022 ns hold at ff in the flow, 157 cells
+added and none moved. ``signoff/pending`` lost its recovery row at
+``585840b``. The whole sign-off started at 03:16 UTC and had passed 26
+checks, slack among them, when clocks failed::
+
+   fail slew/func/tt_025C_1v80: 177.84 ps (at most 150), u_regs.tu_seen[4]$_DFF_PP0_/CLK; 9 of 10733 pins over
+
+The run was stopped by hand at 03:34, with DRC and LVS still running,
+so that ECO 1's whole run could start. Trials T33 to T35 found the cause
+in the leaf that four new flops had joined (run record "ECO stage
+trials", section 10), and ``bbe6124`` gives each leaf driver that takes
+new flops of ECO 2 the next drive strength.
+
+9.5 ECO 2 at ``bbe6124``
+------------------------
+
+``make eco2`` rebuilt ECO 2 in the release build (04:11 to 04:20 UTC),
+and the same commit built the same final DEF in another build (MD5
+``12da6ffd...``). The flow read +0.059 ns setup at ss, +0.024 ns hold
+at ff, 247 cells added and 4 moved (the upsized leaf drivers), and a
+worst register clock pin of 0.251 ns at ss. Its views, view check
+(64 arcs within 0.020 ns at each corner), pin-order check and own
+checks (``eco2-equiv`` equivalent in 12 s, scan shift through 16 chains
+of 10,733 flops, four states) passed. The whole sign-off started at
+04:21 and had passed slack and clocks when frozen failed::
+
+   fail placement: 4 changes: clkbuf_leaf_0__000852_ (was 714.84 826.88 R0, is 714.84 829.6 MX), ...
+
+The four are the upsized leaf drivers. The run was stopped at 04:33, and
+``05505e2`` lists them under the frozen entry's ``except`` with the
+reason, in ECO 2's sign-off configuration.
+
+9.6 ECO 2 at ``05505e2``
+------------------------
+
+The same layout's whole sign-off ran from 04:34 to 05:10 UTC and
+ended in::
+
+   SIGNOFF FAIL gwyniad_avtp_eco2 (not signed off): 29 passed; failed: goals; not applicable: rebuilt, levels, faults, record
+
+with setup +0.132 ns at ss (the worst of setup and recovery), hold +0.014 ns at ff and +0.014 ns at tt, clock slew 141.2 ps at tt, clock skew 0.979 ns, port skew 0.410 ns, IR drop 0.055 %, power 196.3 mW, 61,931 synthesized and 81,210 placed cells, 173 cells added, 4 moved and 13 resized, DRC and LVS clean. The items that did not pass::
+
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail cells_moved: 4 (at most 0)
+
+The four moved cells are the upsized leaf drivers. The requirement lets
+existing cells move by legalization and caps cells added and moved at
+300 (177 here), while ECO 2's configuration allows no move. The goal
+stays as it is; ``signoff/pending`` gained a row for it after the run,
+and the run was not repeated, so ECO 2 is not signed off at this
+commit.
+
+9.7 Views and own checks
+------------------------
+
+The views, view checks, pin-order checks, path report and own checks of
+``make signoff``'s recipe ran by hand in the release build beside the
+base's and ECO 1's sign-offs (02:53 to 03:12 UTC), and those of ECO 2
+again on its last layout (04:21 to 04:26). Every one passed:
+
+.. table:: Views and own checks of attempt 6
+
+   ============================== ======== ==========================================
+   Part                           Result   Note
+   ============================== ======== ==========================================
+   views, all three levels        built    LEF, Liberty at ss, tt, ff, SPEF, SDC, GDS
+   views-check, all three levels  PASS     64 port arcs at each corner within 0.02 ns
+   pin-order-check, all levels    PASS     158, 48, 36 and 89 pins, as the base
+   path-report, base              written  ``runs/worst_paths.rst``
+   floorplan, floorplan-fault     PASS     every planted fault caught
+   npc, npc-fault                 PASS     0 bad pairs in 595,459 abutments
+   lanes4                         PASS     bench runs at four lanes
+   equiv, base                    PASS     routed netlist equal to the RTL
+   scan-shift, four-state         PASS     base, ECO 1 and ECO 2
+   reset-access                   PASS     3,053 trials, every access whole
+   netlist-faults, test-*         PASS     each planted fault was found
+   eco1-equiv, eco2-equiv         PASS     each revision's netlist equal to its RTL
+   ============================== ======== ==========================================
+
+``make sram-slew`` on the three final layouts read 0.351, 0.343 and
+0.351 ns on the worst address pin, 0.385, 0.384 and 0.385 ns on data in,
+0.371, 0.370 and 0.371 ns on control and 0.322, 0.322 and 0.351 ns on
+clock (base, ECO 1, ECO 2), every pin within 0.5 ns; the mask pins are
+tied (0.001 ns).
+
+9.8 Not done
+------------
+
+No single ``make signoff`` call made these results, and none ran from a
+clean checkout of the final commit. The release build folder began as
+a copy of a trial build whose inputs differed only in a comment of the
+clock settings, and make built the clock tree stage and every later one
+again, to the same final DEF as the trial's (MD5 ``829bc53a...``). The
+CI of the final commit was not reproduced here.
