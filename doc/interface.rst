@@ -126,14 +126,16 @@ both need at least 60 ns. Both may be low together.
 3.4 Transfers across a reset
 ----------------------------
 
-An APB access is either performed exactly once or refused with
-``apb_pslverr`` and not performed. It is never performed twice or in part.
+An APB access is performed at most once and never in part. An access
+refused with ``apb_pslverr`` has no effect, except as the ``rst_n`` bullet
+below states.
 
 * ``rst_n`` low while an access waits for the core: the access completes
   with ``apb_pslverr`` unless the core loaded its response before the
   reset. A response loaded up to three ``clk`` cycles before the reset may
   be taken or refused, and is whole either way. A write refused this way
-  may have been performed, and the reset then clears what it wrote.
+  may have been performed: ``rst_n`` then clears what it wrote to a
+  register, and a coefficient word keeps its new value.
 * After ``rst_n`` rises, an access whose setup phase starts within 100 ns
   may still be refused, until the core's release has passed both
   synchronizers. Every later access is performed.

@@ -191,9 +191,9 @@ module gw_converter #(
         coef_rdata <= grant_read_cap ? coef_rdata0[grant_bank_cap] : '0;
     end
 
-  // A write is acknowledged from the edge at which the macro takes it,
-  // from a flop without reset, so a core reset that falls after that edge
-  // can't report a performed write as refused.
+  // A write is acknowledged from the edge at which the macro takes it, from
+  // a flop without reset, so that a core reset never tears the acknowledge.
+  // The bridge may still refuse it (interface specification, 3.4).
   always_ff @(posedge clk)
     write_ack <= window_grant && window_write;
 
