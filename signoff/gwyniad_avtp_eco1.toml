@@ -32,11 +32,9 @@ keep   = ["pins", "pin_order", "outline", "placement"]
 # ------------------------------------------------------------------
 
 # Base cells are locked while the new cells are legalized, so no cell
-# moves and the cells added are the whole patch.
+# moves. The bound is the specification's on the cells that an ECO adds
+# or moves, and a resized or removed base cell counts as well.
 [[goal]]
-figure = "cells_added"
+figure = "cells_changed"
+value  = "cells_added + cells_moved + cells_resized + cells_removed"
 max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 0

@@ -36,11 +36,10 @@ reason = "leaf drivers of the clock tree that take new flops get the next drive 
 # ------------------------------------------------------------------
 
 # Base cells are locked while the new cells are legalized, but for the
-# upsized leaf drivers, and the cells added are the whole patch.
+# upsized leaf drivers. The bound is the specification's on the cells
+# that an ECO adds or moves, and a resized or removed base cell counts as
+# well.
 [[goal]]
-figure = "cells_added"
+figure = "cells_changed"
+value  = "cells_added + cells_moved + cells_resized + cells_removed"
 max    = 300
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
