@@ -124,7 +124,8 @@ SIGNOFF_LEVELS = $(DESIGN) $(addprefix $(DESIGN)_,$(ECO_LEVELS))
 
 # Cores of each whole sign-off run, pinned so that runs repeat. The
 # command's DRC still runs on two threads whatever this says, and takes
-# 45 to 60 minutes of each level's 65 to 90.
+# 32 to 36 minutes of each level's 32 to 36, with the other checks
+# beside it.
 SIGNOFF_CORES := 12
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv,

@@ -63,10 +63,10 @@ synthesis at both values of ``LANES``.
          CONV_EN was cleared reached port 0 in             CONV_EN or BUSY is 1, and BUSY is
          the last cycles of a channel's reads,             readable.
          so lanes took an undefined coefficient.
-   DR-9  With truncation only bits 46:23 of the   Serious  The output format stage takes the whole   ECO 1 whole sign-off of    Open: 572
-         51-bit sum were used, so synthesis                sum and flags overflow per channel, so    release attempt 5          added, 0
-         removed the rest. Restoring them for              the upper bits stay live. The flag keeps  (``41b8537``), cells       moved
-                                                                                                     added and moved
+   DR-9  With truncation only bits 46:23 of the   Serious  The output format stage takes the whole   ECO 1 whole sign-off of    Open: 387
+         51-bit sum were used, so synthesis                sum and flags overflow per channel, so    release attempt 7          added, 0
+         removed the rest. Restoring them for              the upper bits stay live. The flag keeps  (``b64ce84``), goal        moved
+                                                                                                     ``cells_changed``
          ECO 1 came to about 240 cells plus                bits 50:23 live but not 22:0, so ECO 1
          moved cells, at or over 300.                      restores 23 registers and their adder
                                                            (about 275 cells before repair).

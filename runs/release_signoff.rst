@@ -742,3 +742,90 @@ a copy of a trial build whose inputs differed only in a comment of the
 clock settings, and make built the clock tree stage and every later one
 again, to the same final DEF as the trial's (MD5 ``829bc53a...``). The
 CI of the final commit was not reproduced here.
+
+10. Attempt 7
+=============
+
+Attempt 7 is one ``make signoff SIGNOFF_FLAGS=--record`` call from a
+clean checkout of commit ``b64ce84`` into an empty build folder, with
+no other make call on that folder. Commit ``726310a`` before it changed
+one RTL comment and the interface specification, section 3.4, and left
+the synthesized netlist byte for byte as it was. Commit ``b64ce84``
+replaced each ECO configuration's two patch goals (at most 300 cells
+added, no cell moved) by the specification's one bound on the cells
+that an ECO adds or moves, ``cells_changed = cells_added + cells_moved
++ cells_resized + cells_removed`` at most 300, and removed ECO 2's
+pending row. The frozen placement check still fails on any moved base
+cell that a configuration does not list.
+
+10.1 Flow
+---------
+
+The flow ran from 07:38 to 07:56 UTC on 8 threads and built the same
+final DEF at every level as attempt 6 (MD5 ``829bc53a...`` base,
+``f067f434...`` ECO 1, ``12da6ffd...`` ECO 2), so every figure of the
+layouts in section 9 holds for these.
+
+10.2 Sign-off
+-------------
+
+The three whole sign-offs ran one after another on 12 cores, and the
+call ended with ``signoff: every part passed`` after 121 minutes::
+
+   SIGNOFF PASS gwyniad_avtp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN gwyniad_avtp_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS gwyniad_avtp_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   fail cells_changed: 387 (at most 300) [open: 387 against 300 at sign-off (386 in the flow) ...]
+
+The table below gives the figures of each run.
+
+.. table:: Whole sign-offs of attempt 7
+
+   ======================== ============= ============= =============
+   Figure                   Base          ECO 1         ECO 2
+   ======================== ============= ============= =============
+   Verdict                  PASS          OPEN (goals)  PASS
+   Run (UTC)                07:56-08:28   08:28-09:02   09:02-09:38
+   DRC / LVS time (s)       1,949 / 1,202 2,034 / 1,287 2,130 / 1,306
+   Setup at ss (ns)         +0.192        +0.191        +0.132
+   Hold, worst corner (ns)  +0.020 (ff)   +0.022 (ff)   +0.014 (ff, tt)
+   Clock slew at tt (ps)    141.0         141.0         141.2
+   Clock skew (ns)          0.925         0.912         0.979
+   Port skew (ns)           0.388         0.379         0.410
+   IR drop (%)              0.055         0.055         0.055
+   Power, tt (mW)           196.1         196.3         196.3
+   Synthesized cells        60,686        60,981        61,931
+   Placed cells             80,961        81,348        81,210
+   Cells changed (goal)     n/a           387 (387      190 (173
+                                          added)        added, 13
+                                                        resized, 4
+                                                        moved)
+   DRC / LVS                clean         clean         clean
+   ======================== ============= ============= =============
+
+The figures equal those of attempt 6 to the last digit written, so
+``runs/signoff.csv`` gained only the two ``cells_changed`` rows. ECO 2's
+four moved cells are the upsized clock leaf drivers that its frozen
+entry lists.
+
+10.3 Views and own checks
+-------------------------
+
+The views, view checks, pin-order checks, path report and own checks of
+the recipe ran beside the base's sign-off (07:56 to 08:06 UTC) and all
+passed: views of the three levels with 64 port arcs within 0.020 ns at
+ss, tt and ff, the pin order of each level as the base's, the floorplan
+and npc checks and their planted faults, the four-lane bench,
+equivalence of each level's netlist with its RTL, scan shift through 16
+chains (10,708, 10,731 and 10,733 flops), four-state reset, the
+reset-access check (3,053 trials) and every planted netlist fault. The
+path report rewrote ``runs/worst_paths.rst``, whose figures did not
+change.
+
+10.4 Not done
+-------------
+
+ECO 1 stays open on its cell bound, as in section 9. The CI of the
+final commit was not reproduced here. The commits after ``b64ce84``
+change only run records, documents and a comment of ``ci.mk``.

@@ -28,3 +28,6 @@ release6_base_first,8,whole sign-off by hand (SIGNOFF FAIL: drc ct.1_b on 3 cont
 release6_base,8,whole sign-off by hand with --record (SIGNOFF PASS),80961,789609,4828.16 x 1610.24,55.0,0.192,0.00,0.020,0,0,32,c0ca366
 release6_eco1,8,whole sign-off by hand with --record (SIGNOFF OPEN: goals; 387 added; 0 moved),81348,792306,4828.16 x 1610.24,55.0,0.191,0.00,0.022,0,0,34,a39757e
 release6_eco2,8,whole sign-off by hand with --record (SIGNOFF FAIL: goals; cells_moved 4 against 0; 173 added),81210,791520,4828.16 x 1610.24,55.0,0.132,0.00,0.014,0,0,37,05505e2
+release7_base,8,whole sign-off in one clean make signoff with --record (SIGNOFF PASS),80961,789609,4828.16 x 1610.24,55.0,0.192,0.00,0.020,0,0,32,b64ce84
+release7_eco1,8,whole sign-off in one clean make signoff with --record (SIGNOFF OPEN: goals; cells_changed 387 against 300; 387 added),81348,792306,4828.16 x 1610.24,55.0,0.191,0.00,0.022,0,0,34,b64ce84
+release7_eco2,8,whole sign-off in one clean make signoff with --record (SIGNOFF PASS; cells_changed 190),81210,791524,4828.16 x 1610.24,55.0,0.132,0.00,0.014,0,0,36,b64ce84

@@ -17,6 +17,7 @@ gwyniad_avtp,wire_length_um,6.28753e+06
 gwyniad_avtp_eco1,bench_cycles_per_output,16
 gwyniad_avtp_eco1,bench_latency_excess_cycles,12
 gwyniad_avtp_eco1,cell_area_um2,792306
+gwyniad_avtp_eco1,cells_changed,387
 gwyniad_avtp_eco1,core_area_um2,7.7745e+06
 gwyniad_avtp_eco1,die_area_um2,7.91259e+06
 gwyniad_avtp_eco1,excepted_endpoints,10228
@@ -32,6 +33,7 @@ gwyniad_avtp_eco1,wire_length_um,6.33677e+06
 gwyniad_avtp_eco2,bench_cycles_per_output,16
 gwyniad_avtp_eco2,bench_latency_excess_cycles,12
 gwyniad_avtp_eco2,cell_area_um2,791524
+gwyniad_avtp_eco2,cells_changed,190
 gwyniad_avtp_eco2,core_area_um2,7.7745e+06
 gwyniad_avtp_eco2,die_area_um2,7.91259e+06
 gwyniad_avtp_eco2,excepted_endpoints,10262

@@ -12,11 +12,11 @@ Run record: worst paths by unit class
 
 The paths below come from the final layout
 ``build/gwyniad_avtp/final/final.odb`` of ``gwyniad_avtp``, built from
-commit ``a39757e`` with changes in the working tree. ``make path-report``
-ran ``flow/path_report.tcl`` on it in the func mode, once at ss with the
-maximum-RC SPEF for setup and once at ff with the minimum-RC SPEF for
-hold, and ``scripts/path_classes.py`` wrote this record from the two
-reports. Every figure here is from that run.
+commit ``b64ce84``. ``make path-report`` ran ``flow/path_report.tcl`` on
+it in the func mode, once at ss with the maximum-RC SPEF for setup and
+once at ff with the minimum-RC SPEF for hold, and
+``scripts/path_classes.py`` wrote this record from the two reports. Every
+figure here is from that run.
 
 A unit is the instance prefix of a register (the second level inside the
 converter and the media block, the first elsewhere), an SRAM instance or a
