@@ -826,6 +826,14 @@ change.
 10.4 Not done
 -------------
 
-ECO 1 stays open on its cell bound, as in section 9. The CI of the
-final commit was not reproduced here. The commits after ``b64ce84``
-change only run records, documents and a comment of ``ci.mk``.
+ECO 1 stays open on its cell bound, as in section 9. The commits after
+``b64ce84`` change only run records, documents and a comment of
+``ci.mk``, and were not signed off again. ``.ci/run`` ran on a clean
+checkout of ``f4da1f0`` with an empty HOME and an empty build folder
+(10:17 to 11:21 UTC) and ended in::
+
+   20 passed, 0 listed misses, 0 failed
+
+A first try of it with an emptied environment stopped at the flow,
+since the kit's flow folder was unset; the machine's CI keeps that
+variable.
